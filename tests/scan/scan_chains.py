@@ -290,6 +290,81 @@ def outputs_of(design, number):
     return result
 
 
+def sampling_phase(design, number, clock):
+    """The test clock's edge on which a flop samples ('rise' or 'fall'), or its level in which a latch is
+    transparent ('high' or 'low'), from the cell's clock expression and the inverters ahead of its clock pin.
+    Buffers, inverters, clock gates and multiplexers are passed; any other cell on the way is an error."""
+    cell, path, pins = design.leaves[number]
+    library = design.cells[cell]
+    if library.ff is not None:
+        expression = library.ff.get('clocked_on', '')
+    else:
+        expression = library.latch.get('enable', '')
+    expression = expression.strip('"').replace(' ', '')
+    names = re.findall(r'[A-Za-z_][A-Za-z0-9_]*', expression)
+    if len(names) != 1 or names[0] not in pins:
+        raise ValueError(f'{path}: clock expression "{expression}" of {cell} not understood')
+    parity = (expression.count('!') + expression.count("'")) % 2 == 1
+    target = design.find(clock)
+
+    def walk(node, parity, depth):
+        node = design.find(node)
+        if node == target:
+            return parity
+        if depth > 400 or node not in design.drivers:
+            return None
+        driver, _ = design.drivers[node][0]
+        driver_cell, _, driver_pins = design.leaves[driver]
+        driver_library = design.cells.get(driver_cell)
+        if driver_library is None:
+            return None
+        kind = driver_library.single_input_function()
+        if kind:
+            inputs = [(driver_library.inputs[0], kind == 'inverter')]
+        elif driver_library.gating:
+            inputs = [(driver_library.gating_pins.get('clock_gate_clock_pin'), False)]
+        elif driver_cell.startswith('sg13g2_mux2'):
+            inputs = [('A1', False), ('A0', False)]
+        else:
+            return None
+        for pin, inverts in inputs:
+            if driver_pins.get(pin) is not None:
+                found = walk(driver_pins[pin], parity ^ inverts, depth + 1)
+                if found is not None:
+                    return found
+        return None
+
+    found = walk(pins[names[0]], parity, 0)
+    if found is None:
+        raise ValueError(f'{path}: its clock pin {names[0]} is not traced to {clock} through buffers, inverters, '
+                         f'clock gates and multiplexers')
+    if library.ff is not None:
+        return 'fall' if found else 'rise'
+    return 'low' if found else 'high'
+
+
+PERIOD = 40
+RISE = 20
+
+
+def shift_line(phases, applied):
+    """The line of observed.hex (one a cycle, read 1 ns before the rising edge) at which a bit applied to scan_in
+    at time `applied` (ns) leaves the chain. The clock is low from 0 to 20 ns of each 40 ns cycle and high
+    from 20 to 40 ns; data that reaches a flop or latch just after an edge waits for the next one."""
+    time = applied
+    for phase in phases:
+        offset = time % PERIOD
+        if phase == 'rise':
+            time += (RISE - offset) % PERIOD or PERIOD
+        elif phase == 'fall':
+            time += (PERIOD - offset) % PERIOD or PERIOD
+        elif phase == 'high' and offset < RISE:
+            time += RISE - offset
+        elif phase == 'low' and offset >= RISE:
+            time += PERIOD - offset
+    return (time - (RISE - 1)) // PERIOD + 1
+
+
 def trace(design, chain, width):
     top = design.top
     scan_in = f'scan_in[{chain}]' if 'scan_in' in top.widths else 'scan_in'
@@ -320,6 +395,7 @@ def trace(design, chain, width):
             return record
         visited.add(target)
         record['members'].append(design.leaves[target][1])
+        record.setdefault('numbers', []).append(target)
         if kind == 'flop':
             record['length'] += 1
         else:
@@ -354,6 +430,15 @@ def prepare(args):
 
     # chains
     chains = [trace(design, chain, width) for chain in range(width)]
+    # the sampling edge of every member; a falling-edge flop ahead of a rising-edge one adds no cycle of delay
+    for chain in chains:
+        try:
+            chain['phases'] = [sampling_phase(design, number, clock) for number in chain.get('numbers', [])]
+        except ValueError as error:
+            if chain['error'] is None:
+                chain['error'] = str(error)
+            chain['phases'] = []
+        chain['falling'] = chain['phases'].count('fall')
     on_chain = {member for chain in chains for member in chain['members']}
     unscanned = []
     for cell, path, pins in design.leaves:
@@ -383,7 +468,8 @@ def prepare(args):
 
     summary = {'top': args.top, 'clock': clock, 'resets': resets, 'width': width, 'bits': bits, 'cycles': cycles,
                'seed': args.seed, 'pattern': pattern, 'unscanned': unscanned[:20], 'unscanned_count': len(unscanned),
-               'chains': [{key: chain[key] for key in ('chain', 'length', 'latches', 'inverted', 'error')}
+               'chains': [{key: chain[key] for key in ('chain', 'length', 'latches', 'inverted', 'error', 'phases',
+                                                       'falling')}
                           for chain in chains]}
     with open(os.path.join(args.build, 'chains.json'), 'w') as handle:
         json.dump(summary, handle)
@@ -474,9 +560,18 @@ def check(args):
             continue
         length = chain['length']
         pattern = summary['pattern'][index]
+        phases = chain['phases']
+        if len(phases) != length + chain['latches']:
+            print(f'{index:5d}  {length:5d}  {chain["latches"]:7d}  FAIL     sampling edges of the members unknown')
+            failed += 1
+            continue
         first = None
         for bit in range(bits):
-            cycle = bit + length
+            # bit 0 is on scan_in from time 0, bit n from 25 ns into cycle n - 1 (15 ns before the falling edge)
+            cycle = shift_line(phases, 0 if bit == 0 else PERIOD * bit - 15)
+            if bit == 0 and cycle == shift_line(phases, PERIOD - 15):
+                # a falling-edge flop at the head takes bit 1 on its first edge, so bit 0 never enters the chain
+                continue
             if cycle >= len(lines):
                 first = (cycle, 'no output')
                 break
@@ -490,6 +585,8 @@ def check(args):
                 first = (cycle, f'bit {bit} of the pattern')
                 break
         note = ' (inverted)' if chain['inverted'] else ''
+        if chain['falling']:
+            note += f' ({chain["falling"]} falling-edge)'
         if first is None:
             print(f'{index:5d}  {length:5d}  {chain["latches"]:7d}  PASS     -{note}')
         else:

@@ -20,6 +20,7 @@ export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(TABLE_STORE).gds $(PARTITION_VIEWS)/
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_VIEWS)/lib/$(TABLE_STORE)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/sic_carrier_slow.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_VIEWS)/lib/$(TABLE_STORE)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/sic_carrier_fast.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_VIEWS)/lib/$(TABLE_STORE)_typ_1p20V_25C.lib $(PARTITION_VIEWS)/sic_carrier_typ.lib
 # Synthesis reads the partition's RTL as a black box, so its timing view stays out of the synthesis
 # libraries, while the frame-store macro that its RTL names stays in.
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_VIEWS)/lib/$(TABLE_STORE)_slow_1p08V_125C.lib \
@@ -74,7 +75,8 @@ export TOP_SDC = $(PROJECT_ROOT)/constraints/crdsa_sic.sdc
 export TABLE_CLOCK_LEAD = 1.0
 
 # timing repair
-export HOLD_SLACK_MARGIN = 0.05
+# A margin of 0.05 ns left two test_clk endpoints at -0.054 ns after routing in run T2.
+export HOLD_SLACK_MARGIN = 0.1
 export SKIP_LAST_GASP = 1
 
 # routing and finishing

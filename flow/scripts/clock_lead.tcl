@@ -53,7 +53,9 @@ proc lead_delay {side index} {
 }
 
 set target $::env(FRAME_STORE_LEAD)
-set tolerance 0.1
+# Routing took the lead from within 0.1 ns of 1.0 ns at the tree to 0.891 ns in run R4, so the tree now holds
+# it within 0.05 ns of a target above 1.0 ns.
+set tolerance 0.05
 set summary [clock_summary]
 puts "clock_lead.tcl: tree as built"
 clock_print $summary

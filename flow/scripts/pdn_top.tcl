@@ -10,10 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # TopMetal2 runs east to west over the whole block and carries the chip's taps. TopMetal1 serves the top's
 # own regions, and the notch's blockages keep every strap out of the decoder's corner.
+# With 10 um TopMetal2 and 6 um TopMetal1 straps, the flow's analysis of run T2 read 1.07% of drop on VSS
+# against the top's share of 0.7%, most of it along TopMetal2 from the five taps a rail, so the straps are
+# 18 um (60% of the layer) and 10 um wide. The straps' lower edges stay where the taps are.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 60.0 -spacing 24.0 -offset 12.0
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 60.0 -spacing 20.0 -offset 10.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 60.0 -spacing 20.0 -offset 10.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 18.0 -pitch 60.0 -spacing 12.0 -offset 10.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

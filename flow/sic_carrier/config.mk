@@ -70,7 +70,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_lead.tcl
 export PARTITION_SDC = $(PROJECT_ROOT)/constraints/sic_carrier.sdc
-export FRAME_STORE_LEAD = 1.0
+export FRAME_STORE_LEAD = 1.05
 export CLOCK_LEAD_CELL = sg13g2_buf_16
 
 # timing repair
@@ -78,7 +78,8 @@ export CLOCK_LEAD_CELL = sg13g2_buf_16
 # their data and BIST inputs 0.63 ns where the estimates at global route passed, so repair keeps a margin.
 export CAP_MARGIN = 40
 export SLEW_MARGIN = 20
-export HOLD_SLACK_MARGIN = 0.05
+# A margin of 0.05 ns left +0.006 ns at sign-off in run R4 (scan_in[1] to a chain head, fast corner).
+export HOLD_SLACK_MARGIN = 0.08
 export SKIP_LAST_GASP = 1
 
 # routing and finishing

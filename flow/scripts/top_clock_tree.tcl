@@ -126,6 +126,48 @@ proc delay_stage {net filter name master} {
     puts "top_clock_tree.tcl: $name ($master) before $moved loads of [$net getName]"
 }
 
+# takes a stage out again, its loads back on its input net
+proc remove_stage {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm X] getNet]
+    foreach iterm [$out getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $in
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+}
+
+# Delay cells, longest first. A stage of one kind added anything from 0 to 1 ns according to its load, so
+# each is tried in turn and taken out again while the group it delays ends later than wanted.
+set ::stage_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2
+    sg13g2_buf_4 sg13g2_buf_16}
+
+# the longest stage at net that leaves the group's slow arrival no later than limit; 0 when none helps
+proc fitted_stage {net filter name group limit} {
+    set before [dict get $::balance slow $group]
+    foreach master $::stage_masters {
+        delay_stage $net $filter $name $master
+        global_connect
+        estimate_parasitics -placement
+        set balance [clock_balance]
+        set after [dict get $balance slow $group]
+        if {$after <= $limit && $after > $before + 0.005} {
+            set ::balance $balance
+            return 1
+        }
+        puts "top_clock_tree.tcl: $name ($master) would put $group at [format %.3f $after] ns, taken out"
+        remove_stage $name
+    }
+    global_connect
+    estimate_parasitics -placement
+    return 0
+}
+
 # the output of the test-clock multiplexer that a clock port reaches through buffers
 proc mux_output {port} {
     set block [ord::get_db_block]
@@ -191,59 +233,51 @@ foreach name $table_names {
 }
 
 set tolerance 0.1
-set balance [clock_balance]
+set ::balance [clock_balance]
 puts "top_clock_tree.tcl: tree as built"
-balance_print $balance
+balance_print $::balance
 set stages 0
 for {set round 0} {$round < 32} {incr round} {
-    set slow [dict get $balance slow]
+    set slow [dict get $::balance slow]
     set target [dict get $slow registers]
     set partitions [dict remove $slow registers hclk tck {*}$table_names]
     set latest [tcl::mathfunc::max {*}[dict values $partitions]]
     set changed 0
     if {$latest - $target > $tolerance} {
-        set master [expr {$latest - $target > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_16"}]
-        delay_stage $mux_net register_side clk_register_delay_$stages $master
+        # registers up to the latest partition
+        incr changed [fitted_stage $mux_net register_side clk_register_delay_$stages registers [expr {$latest + $tolerance}]]
         incr stages
-        set changed 1
     } else {
+        # earlier partitions, the AHB and TAP trees and the tables up to the registers
+        set limit [expr {$target + $tolerance}]
         dict for {partition arrival} $partitions {
             if {$target - $arrival > $tolerance} {
                 set pin [[$block findInst $partition] findITerm clk]
-                set master [expr {$target - $arrival > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_16"}]
-                delay_stage [$pin getNet] [list is_pin $pin] clk_${partition}_delay_$stages $master
+                incr changed [fitted_stage [$pin getNet] [list is_pin $pin] clk_${partition}_delay_$stages $partition $limit]
                 incr stages
-                set changed 1
             }
         }
         foreach clock {hclk tck} {
-            set gap [expr {$target - [dict get $slow $clock]}]
-            if {$gap > $tolerance} {
-                set master [expr {$gap > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_16"}]
-                delay_stage [mux_output $clock] every_load clk_${clock}_delay_$stages $master
+            if {$target - [dict get $slow $clock] > $tolerance} {
+                incr changed [fitted_stage [mux_output $clock] every_load clk_${clock}_delay_$stages $clock $limit]
                 incr stages
-                set changed 1
             }
         }
         foreach name $table_names {
-            set gap [expr {$target - $::env(TABLE_CLOCK_LEAD) - [dict get $slow $name]}]
-            if {$gap > $tolerance} {
+            if {$target - $::env(TABLE_CLOCK_LEAD) - [dict get $slow $name] > $tolerance} {
                 set inst [$block findInst $name]
-                set master [expr {$gap > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_16"}]
-                delay_stage [[$inst findITerm A_CLK] getNet] [list on_inst $inst] clk_table_delay_$stages $master
+                incr changed [fitted_stage [[$inst findITerm A_CLK] getNet] [list on_inst $inst] clk_table_delay_$stages \
+                    $name [expr {$limit - $::env(TABLE_CLOCK_LEAD)}]]
                 incr stages
-                set changed 1
             }
         }
     }
     if {!$changed} {
         break
     }
-    global_connect
-    estimate_parasitics -placement
-    set balance [clock_balance]
-    balance_print $balance
+    balance_print $::balance
 }
+set balance $::balance
 set slow [dict get $balance slow]
 dict for {partition arrival} [dict remove $slow registers {*}$table_names] {
     if {abs($arrival - [dict get $slow registers]) > $tolerance} {

@@ -4,12 +4,13 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: all test test-function test-flow model-test cases-check table-check signoff-function reset-x
 
-all: test
+all: handoff
 
 -include flow/flow.mk
 -include tests/scan/scan.mk
 -include flow/top.mk
 -include flow/measure.mk
+-include flow/signoff.mk
 
 # function: model, vectors, bench, coverage and mutants
 model-test:

@@ -1,0 +1,60 @@
+.PHONY: signoff handoff views-crdsa_sic top-views stage-times
+
+handoff_folder = build/handoff
+signoff_folder = build/signoff
+top_results = build/crdsa_sic/results/ihp-sg13g2/crdsa_sic/base
+partition_results = build/sic_carrier/results/ihp-sg13g2/sic_carrier/base
+
+# The flow rebuilds by file dates, which say nothing about the partition's views. The top's layout is
+# discarded, synthesis kept, whenever their content differs from the views that it was built on.
+top-views:
+	@mkdir -p build/crdsa_sic
+	@cat $(partition_results)/sic_carrier.lef $(partition_results)/sic_carrier_*.lib $(partition_results)/6_final.gds \
+		| sha1sum > build/crdsa_sic/partition_views.new
+	@if ! cmp -s build/crdsa_sic/partition_views.new build/crdsa_sic/partition_views.sha1; then \
+		echo "partition views changed, the top is laid out again"; \
+		rm -f $(top_results)/[2-6]_* build/crdsa_sic/logs/ihp-sg13g2/crdsa_sic/base/[2-6]_*; \
+		mv build/crdsa_sic/partition_views.new build/crdsa_sic/partition_views.sha1; \
+	fi
+
+# timing views of the top, one corner a session
+views-crdsa_sic:
+	$(MAKE) --no-print-directory final-crdsa_sic
+	$(call flow_make,crdsa_sic) do-generate_abstract CORNERS=fast
+	$(call flow_make,crdsa_sic) do-generate_abstract CORNERS=typ
+	$(call flow_make,crdsa_sic) do-generate_abstract CORNERS=slow
+
+# GDS, LEF, Liberty by corner, netlist, SPEF and the flow's SDC of both levels
+handoff:
+	$(MAKE) --no-print-directory views-sic_carrier
+	$(MAKE) --no-print-directory top-views
+	$(MAKE) --no-print-directory views-crdsa_sic
+	for level in sic_carrier crdsa_sic; do \
+		results=build/$$level/results/ihp-sg13g2/$$level/base; \
+		mkdir -p $(handoff_folder)/$$level; \
+		cp $$results/6_final.gds $(handoff_folder)/$$level/$$level.gds && \
+		cp $$results/$$level.lef $(handoff_folder)/$$level/ && \
+		cp $$results/$${level}_slow.lib $$results/$${level}_typ.lib $$results/$${level}_fast.lib $(handoff_folder)/$$level/ && \
+		cp $$results/6_final.v $(handoff_folder)/$$level/$$level.v && \
+		cp $$results/6_final.spef $(handoff_folder)/$$level/$$level.spef && \
+		cp $$results/6_final.sdc $(handoff_folder)/$$level/$$level.sdc || exit 1; \
+	done
+	ls -l $(handoff_folder)/*
+
+# stage times of the last build of each level
+stage-times:
+	for level in sic_carrier crdsa_sic; do \
+		echo "$$level"; \
+		$(PYTHON) flow/scripts/stage_times.py build/$$level/logs/ihp-sg13g2/$$level/base --threads $(FLOW_CORES) || exit 1; \
+	done
+
+# both levels to GDS, the sign-off command on each, then the project's own measurements, each run to its end
+signoff:
+	$(MAKE) --no-print-directory handoff
+	status=0; \
+	signoff run signoff/sic_carrier.toml --out $(signoff_folder)/sic_carrier -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/crdsa_sic.toml --out $(signoff_folder)/crdsa_sic -j $(SIGNOFF_CORES) || status=1; \
+	for target in scan-sic_carrier scan-crdsa_sic clocks-sic_carrier measure stage-times; do \
+		$(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status

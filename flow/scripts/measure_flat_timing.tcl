@@ -64,6 +64,9 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
+# insertion delay and skew over the registers and macros of the whole hierarchy
+report_clock_latency -include_internal_latency -digits 3
+
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

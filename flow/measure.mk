@@ -9,7 +9,7 @@ measure_top = build/crdsa_sic/results/ihp-sg13g2/crdsa_sic/base
 measure_openroad = openroad -exit -no_init -threads $(MEASURE_THREADS)
 measure_halo = $(shell sed -n 's/^export MACRO_PLACE_HALO = //p' flow/sic_carrier/config.mk)
 measure_taps = $(shell python3 -c 'import sys, tomllib; \
-	print(" ".join(f"{x} {y}" for layer, x, y in tomllib.load(open("signoff/crdsa_sic.toml", "rb"))["power"]["sources"][sys.argv[1]]))' $(1))
+	print(" ".join(f"{layer} {x} {y}" for layer, x, y in tomllib.load(open("signoff/crdsa_sic.toml", "rb"))["power"]["sources"][sys.argv[1]]))' $(1))
 measure_load_saif = $(measure_build)/workload/workload.saif
 measure_load_scope = workload_activity/bench/dut/u_part0
 measure_shift_saif = $(measure_build)/shift.saif
@@ -82,13 +82,16 @@ measure-scan_power: $(measure_load_saif) $(measure_shift_saif)
 		--load-saif $(measure_load_saif) --load-scope $(measure_load_scope) \
 		--build $(measure_build)/power --threads $(MEASURE_THREADS)
 
-# the partition's session first, whose figures the top's session adds to its own
+# the grids and loads of the partition and of the top, each also analysed alone by OpenROAD, then one solution of both
 measure-ir_flat: $(measure_load_saif)
 	mkdir -p $(measure_build)/ir
 	MEASURE_LEVEL=sic_carrier MEASURE_ODB=$(measure_partition)/6_final.odb MEASURE_SPEF=$(measure_partition)/6_final.spef \
 		MEASURE_SDC=constraints/sic_carrier.sdc MEASURE_SAIF=$(measure_load_saif) MEASURE_SAIF_SCOPE=$(measure_load_scope) \
-		MEASURE_RESULT=$(measure_build)/ir/sic_carrier.txt $(measure_openroad) flow/scripts/measure_ir_flat.tcl
+		MEASURE_RESULT=$(measure_build)/ir/sic_carrier.txt $(measure_openroad) flow/scripts/ir_flat_export.tcl
 	MEASURE_LEVEL=crdsa_sic MEASURE_ODB=$(measure_top)/6_final.odb MEASURE_SPEF=$(measure_top)/6_final.spef \
-		MEASURE_SDC=constraints/crdsa_sic.sdc MEASURE_RESULT=$(measure_build)/ir/sic_carrier.txt \
+		MEASURE_SDC=constraints/crdsa_sic.sdc MEASURE_RESULT=$(measure_build)/ir/crdsa_sic.txt \
+		MEASURE_PARTITION_RESULT=$(measure_build)/ir/sic_carrier.txt \
 		MEASURE_TAPS_VDD="$(call measure_taps,VDD)" MEASURE_TAPS_VSS="$(call measure_taps,VSS)" \
-		$(measure_openroad) flow/scripts/measure_ir_flat.tcl
+		$(measure_openroad) flow/scripts/ir_flat_export.tcl
+	MEASURE_THREADS=$(MEASURE_THREADS) python3 flow/scripts/ir_flat.py \
+		--partition $(measure_build)/ir/sic_carrier.txt --top $(measure_build)/ir/crdsa_sic.txt

@@ -3,16 +3,16 @@ sic_carrier,bench_cancel_cycles,305
 sic_carrier,bench_cycles,44071
 sic_carrier,bench_load_end_ns,413803
 sic_carrier,bench_load_start_ns,80574.8
-sic_carrier,cell_area_um2,561183
+sic_carrier,cell_area_um2,560033
 sic_carrier,core_area_um2,2.17471e+06
 sic_carrier,die_area_um2,2.19993e+06
-sic_carrier,excepted_endpoints,16216
+sic_carrier,excepted_endpoints,16220
 sic_carrier,exceptions,5
-sic_carrier,hold_slack_ns,0.006421
+sic_carrier,hold_slack_ns,0.078876
 sic_carrier,max_delays_ns,9.52
 sic_carrier,period_ns,9.52
-sic_carrier,power_mw,28.8052
-sic_carrier,setup_slack_ns,0.113748
+sic_carrier,power_mw,28.8709
+sic_carrier,setup_slack_ns,0.0961
 sic_carrier,synth_cells,33462
-sic_carrier,timed_endpoints,51557
-sic_carrier,wire_length_um,1.91471e+06
+sic_carrier,timed_endpoints,51559
+sic_carrier,wire_length_um,1.91466e+06

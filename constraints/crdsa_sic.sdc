@@ -93,6 +93,13 @@ if {$flow_run} {
     # the flow times the scan ports by the test clock alone, since a port budget set after the tree cannot
     # be replaced by a second one
     port_budget test_clk 16.0 {scan_in* scan_en} {scan_out*}
+
+    # Every other port is also a pad path to the tester in the scan modes. Its hold there counts from the
+    # test clock's mean arrival, which the AHB and TAP registers miss by more than their own clocks' means,
+    # so the flow repairs hold on these ports against the test clock as well.
+    set tester [at_mean_arrival test_clk]
+    set_input_delay {*}$tester -min 0.0 -add_delay [get_ports [concat $samples $bursts cln_ready $ahb_inputs $tap_inputs]]
+    set_output_delay {*}$tester -min 0.0 -add_delay [get_ports [concat smp*_ready rgn_ready $cleaned $ahb_outputs tdo]]
 } elseif {!$test_modes} {
     # outside the scan modes the scan ports carry nothing and take the partitions' core-clock budget
     port_budget clk 3.8 {scan_in*} {scan_out*}

@@ -51,7 +51,7 @@ export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/place_top_pins.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/cut_rows.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
-export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -75,11 +75,18 @@ export TOP_SDC = $(PROJECT_ROOT)/constraints/crdsa_sic.sdc
 export TABLE_CLOCK_LEAD = 1.0
 
 # timing repair
-# A margin of 0.05 ns left two test_clk endpoints at -0.054 ns after routing in run T2.
+# A margin of 0.05 ns left two test_clk endpoints at -0.054 ns after routing in run T2. In run T3 sign-off
+# read 0.49 ns less setup than the flow on a path from a partition's pin across the spine, and 14 pins over
+# their slew or capacitance limits, among them two output buffers 1.6 mm from their pins.
 export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.3
+export CAP_MARGIN = 40
+export SLEW_MARGIN = 20
 export SKIP_LAST_GASP = 1
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_partition_antennas.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_repair.tcl
+export ECO_HOLD_MARGIN = 0.05
 # decap cells break the kit's Metal1 spacing rule, so the rows are filled with plain fill cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

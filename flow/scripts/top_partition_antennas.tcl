@@ -42,3 +42,11 @@ puts "top_partition_antennas.tcl: $count diodes at the partitions' edges"
 global_connect
 detailed_placement
 check_placement -verbose
+
+# constraints again from the source, for the tester's hold on the functional ports
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# routing reserves as set now, since the floorplan's session stored those of its own time
+source $::env(FASTROUTE_TCL)

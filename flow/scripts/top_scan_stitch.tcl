@@ -67,8 +67,9 @@ proc keep_stage1_inside {flops} {
 }
 
 # top scan flops by domain
-# A flop on the falling edge would pass its bit on within the same cycle behind a rising-edge flop, and the
-# chain would lose a bit. Such flops therefore head a chain, ahead of the partition.
+# A flop on the falling edge takes its bit half a cycle after the rising-edge flop ahead of it, so it ends a
+# chain next to its scan output and adds no cycle. At a chain's head it would have stood between the chip's
+# scan input and the partition, which the RTL joins directly.
 set flops {}
 set falling {}
 set domains {}
@@ -89,7 +90,7 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst $x $y $domain]
 }
 if {[llength $falling] > $chains} {
-    error "top_scan_stitch.tcl: [llength $falling] falling-edge flops for $chains chain heads"
+    error "top_scan_stitch.tcl: [llength $falling] falling-edge flops for $chains chain ends"
 }
 set count [expr {[llength $flops] + [llength $falling]}]
 if {$count < $chains} {
@@ -144,22 +145,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend outputs [center [[lindex [[$block findBTerm scan_out\[$chain\]] getBPins] 0] getBBox]]
 }
 
-# chain heads: each falling-edge flop goes to the free chain whose scan_in pin lies nearest
-set heads {}
+# chain ends: each falling-edge flop goes to the free chain whose scan_out pin lies nearest
+set ends {}
 foreach flop $falling {
     set best ""
     for {set chain 0} {$chain < $chains} {incr chain} {
-        if {[dict exists $heads $chain]} {
+        if {[dict exists $ends $chain]} {
             continue
         }
-        set pin [center [[lindex [[$block findBTerm scan_in\[$chain\]] getBPins] 0] getBBox]]
-        set gap [distance $pin [lrange $flop 1 2]]
+        set gap [distance [lindex $outputs $chain] [lrange $flop 1 2]]
         if {$best eq "" || $gap < $best_distance} {
             set best $chain
             set best_distance $gap
         }
     }
-    dict set heads $best $flop
+    dict set ends $best $flop
 }
 
 # tail flops
@@ -249,22 +249,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set partition u_part[expr {$chain / 4}]
     set inner [expr {$chain % 4}]
     puts $report "chain $chain scan_in\[$chain\]"
-    set head_flops 0
-    if {[dict exists $heads $chain]} {
-        set head [lindex [dict get $heads $chain] 0]
-        set entry [[$block findInst $partition] findITerm scan_in\[$inner\]]
-        set port_net [$entry getNet]
-        $entry disconnect
-        [$head findITerm SCD] connect $port_net
-        set head_net [[$head findITerm Q] getNet]
-        if {$head_net eq "NULL"} {
-            set head_net [odb::dbNet_create $block scan_${chain}_[$head getName]]
-            [$head findITerm Q] connect $head_net
-        }
-        $entry connect $head_net
-        puts $report "  [$head getName]"
-        set head_flops 1
-    }
     foreach name [dict get $partition_chains $inner] {
         puts $report "  $partition/$name"
     }
@@ -309,13 +293,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             incr length
         }
     }
+    set end_flops 0
+    if {[dict exists $ends $chain]} {
+        set inst [lindex [dict get $ends $chain] 0]
+        [$inst findITerm SCD] connect $net
+        set net [[$inst findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block scan_${chain}_[$inst getName]]
+            [$inst findITerm Q] connect $net
+        }
+        puts $report "  [$inst getName]"
+        set end_flops 1
+    }
     [$block findBTerm scan_out\[$chain\]] connect $net
     puts $report "  scan_out\[$chain\]"
-    set total [expr {[llength [dict get $partition_chains $inner]] + $head_flops + $length}]
+    set total [expr {[llength [dict get $partition_chains $inner]] + $end_flops + $length}]
     set gap [expr {[distance [lrange [lindex $tails $chain] 1 2] [lindex $outputs $chain]] / $dbu}]
     puts "top_scan_stitch.tcl: chain $chain through $partition chain $inner and $length top flops, $total in all,\
         tail [format %.0f $gap] um from scan_out\[$chain\]"
 }
 close $report
-puts "top_scan_stitch.tcl: $count top flops, [llength $falling] on the falling edge at chain heads, $latches lockup latches at domain changes"
+puts "top_scan_stitch.tcl: $count top flops, [llength $falling] on the falling edge at chain ends, $latches lockup latches at domain changes"
 global_connect

@@ -1,0 +1,66 @@
+# Hold, slew and capacitance are repaired once more on the routed top, from extracted parasitics. At global
+# route the estimates gave the AHB acknowledge synchronizer's first stage +0.25 ns of hold at the fast
+# corner, which the extracted routing took to -0.04 ns (run T3): its clock-to-output came out 0.2 ns shorter
+# and its hold time 0.3 ns longer with the sharper slews.
+set margin $::env(ECO_HOLD_MARGIN)
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "top_route_repair.tcl: worst hold slack %.3f ns, worst setup slack %.3f ns after routing" $hold $setup]
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# repair, with only the new buffers legalized
+set block [ord::get_db_block]
+set fixed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend fixed $inst
+    }
+}
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $margin -verbose
+foreach inst $fixed {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+
+# Rerouting only the changed nets stopped on wires of untouched nets that the router could not read back
+# (DRT-1010, non-orthogonal segments), so every signal net is routed again on the kept guides.
+set count 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+    }
+}
+puts "top_route_repair.tcl: $count nets routed again"
+detailed_route {*}$::all_args
+if {[check_antennas]} {
+    repair_antennas
+    detailed_route {*}$::all_args
+}
+
+# the result on extracted parasitics
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts [format "top_route_repair.tcl: worst hold slack %.3f ns, worst setup slack %.3f ns after the repair" \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]

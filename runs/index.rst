@@ -153,3 +153,25 @@ the stage did not produce the figure.
      - 0
      - 561,183
      - :doc:`r4_partition_signoff`
+   * - R5
+     - 310a69f
+     - sic_carrier
+     - GDS from a clean build, whole sign-off: all checks pass but mutants
+     - +0.096
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 560,030
+     - :doc:`r5_partition_rebuild`
+   * - T3
+     - 45afebb
+     - crdsa_sic
+     - GDS on the R5 views, first whole sign-off run: fails
+     - -0.251
+     - -0.295
+     - -0.119
+     - 0
+     - not run
+     - 386,320
+     - :doc:`t3_top_first_signoff`

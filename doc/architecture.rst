@@ -590,9 +590,15 @@ and ordered by placement. The top's flops are split by placement into sixteen
 equal segments, so chain lengths agree within a few flops, well inside the 2%
 allowed.
 
-The top segments sit at the chain tails, so every ``scan_out`` is driven by a
-rising-edge top flop near the pins. A lockup latch there would open at
-mid-cycle and leave 40 - 20 - 16 - 0.3 = 3.7 ns for a path of about 4.7 ns.
+The TAP's ``tdo`` register, the only falling-edge flop, ends the chain whose
+``scan_out`` pin lies nearest it. It takes its bit half a cycle after the
+flop ahead of it and adds no cycle of shift, and it leaves every partition's
+scan inputs on the chip's ``scan_in`` pins, as the RTL joins them. Every other
+``scan_out`` is driven by a rising-edge top flop. A lockup latch at a chain's
+end would open at mid-cycle and leave 40 - 20 - 16 - 0.3 = 3.7 ns for a path
+of about 4.7 ns from a flop across the block, while the ``tdo`` register
+needs only its clock-to-output and the wire to the nearest ``scan_out`` pin
+in those 3.7 ns.
 A lockup latch (``sg13g2_dllrq_1`` with its reset tied off) stands at every
 partition exit and at every change of clock domain within a top segment,
 because the three functional trees reach the flops at different depths in

@@ -88,5 +88,12 @@ all sixteen chains (1,186 to 1,189 flops, spread 0.25%), chain 15 included,
 since the shift check now counts the falling-edge head flop as no cycle of
 delay.
 
+Flat timing of the whole hierarchy (``make measure-flat_timing``, both
+levels' netlists and parasitics in one session) failed in the functional and
+shift modes: hold -0.160 ns at the fast corner from ``scan_in[15]`` into the
+TAP's ``tdo`` flop at chain 15's head, and -0.447 ns in shift at the slow
+corner from that flop to the ``tdo`` port. The first path is gone with the
+new chain order.
+
 Stage times at 8 threads: synthesis 0.6, floorplan 0.6, placement 12.9, clock
 tree 11.5, routing 32.0 and finishing 7.2 minutes.

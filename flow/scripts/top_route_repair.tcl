@@ -3,8 +3,6 @@
 # corner, which the extracted routing took to -0.04 ns (run T3): its clock-to-output came out 0.2 ns shorter
 # and its hold time 0.3 ns longer with the sharper slews.
 set margin $::env(ECO_HOLD_MARGIN)
-set ::clock_tree_built 1
-source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
 # extracted parasitics
@@ -18,6 +16,12 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts [format "top_route_repair.tcl: worst hold slack %.3f ns, worst setup slack %.3f ns after routing" $hold $setup]
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
+    [sta::max_fanout_violation_count]}]
+if {$hold >= 0 && $setup >= 0 && $electrical == 0} {
+    puts "top_route_repair.tcl: nothing to repair"
+    return
+}
 
 # repair, with only the new buffers legalized
 set block [ord::get_db_block]

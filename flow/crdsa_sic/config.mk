@@ -87,6 +87,10 @@ export SKIP_LAST_GASP = 1
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_partition_antennas.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_repair.tcl
+# the flow drops its own margins before routing, so the repair after routing has its own
 export ECO_HOLD_MARGIN = 0.05
+export ECO_SETUP_MARGIN = 0.3
+export ECO_SLEW_MARGIN = 20
+export ECO_CAP_MARGIN = 40
 # decap cells break the kit's Metal1 spacing rule, so the rows are filled with plain fill cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

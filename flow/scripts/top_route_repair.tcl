@@ -4,6 +4,7 @@
 # and its hold time 0.3 ns longer with the sharper slews.
 set margin $::env(ECO_HOLD_MARGIN)
 set_propagated_clock [all_clocks]
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
 # extracted parasitics
 define_process_corner -ext_model_index 0 X
@@ -32,8 +33,8 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -verbose
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $margin -verbose
 foreach inst $fixed {
     $inst setPlacementStatus LOCKED

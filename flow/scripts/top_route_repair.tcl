@@ -24,25 +24,30 @@ if {$hold >= 0 && $setup >= 0 && $electrical == 0} {
     return
 }
 
-# repair, with only the new buffers legalized
+# repair, with only new and resized cells legalized
 set block [ord::get_db_block]
-set fixed {}
+set masters [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend fixed $inst
+        dict set masters $inst [[$inst getMaster] getName]
     }
 }
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $margin -verbose
-foreach inst $fixed {
-    $inst setPlacementStatus LOCKED
+set fixed {}
+foreach inst [$block getInsts] {
+    if {[dict exists $masters $inst] && [dict get $masters $inst] eq [[$inst getMaster] getName]} {
+        lappend fixed $inst
+        $inst setPlacementStatus LOCKED
+    }
 }
 detailed_placement
 foreach inst $fixed {
     $inst setPlacementStatus PLACED
 }
+check_placement
 global_route -end_incremental
 
 # Rerouting only the changed nets stopped on wires of untouched nets that the router could not read back

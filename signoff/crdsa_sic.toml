@@ -137,6 +137,13 @@ from = ["u_mbist_ctrl.fail", "u_mbist_ctrl.cycles"]
 to = ["u_tap.shadow_fail", "u_tap.shadow_cycles"]
 reason = "the BIST controller holds its result once done is set, and the TAP loads its shadow when the synchronized done rises"
 
+[[crossing]]
+scheme = "other"
+from = ["u_tap.tdo"]
+to = ["scan_out"]
+modes = ["func", "mbist"]
+reason = "the tdo register ends a scan chain, and its scan output carries data only in the scan modes, where every register shifts on the test clock"
+
 # The chip's TopMetal2 taps, on the outermost strap of each rail: three on the south edge at 1/6, 1/2 and
 # 5/6 of the width, two on the north edge at 1/6 and 1/2, as the integration notes place them.
 [power]

@@ -1,7 +1,9 @@
 # Hold, slew and capacitance are repaired once more on the routed top, from extracted parasitics. At global
 # route the estimates gave the AHB acknowledge synchronizer's first stage +0.25 ns of hold at the fast
 # corner, which the extracted routing took to -0.04 ns (run T3): its clock-to-output came out 0.2 ns shorter
-# and its hold time 0.3 ns longer with the sharper slews.
+# and its hold time 0.3 ns longer with the sharper slews. The rerouted top is not extracted here, because
+# extraction drops the router's patches (9,871 minimum-area misses at sign-off in run T4), and the flow's
+# final report judges it instead.
 set margin $::env(ECO_HOLD_MARGIN)
 set_propagated_clock [all_clocks]
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
@@ -17,12 +19,6 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts [format "top_route_repair.tcl: worst hold slack %.3f ns, worst setup slack %.3f ns after routing" $hold $setup]
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
-    [sta::max_fanout_violation_count]}]
-if {$hold >= 0 && $setup >= 0 && $electrical == 0} {
-    puts "top_route_repair.tcl: nothing to repair"
-    return
-}
 
 # repair, with only new and resized cells legalized
 set block [ord::get_db_block]
@@ -33,8 +29,8 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -hold -hold_margin $margin -verbose
 set fixed {}
 foreach inst [$block getInsts] {
@@ -65,12 +61,3 @@ if {[check_antennas]} {
     repair_antennas
     detailed_route {*}$::all_args
 }
-
-# the result on extracted parasitics
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-puts [format "top_route_repair.tcl: worst hold slack %.3f ns, worst setup slack %.3f ns after the repair" \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]

@@ -175,3 +175,15 @@ the stage did not produce the figure.
      - not run
      - 386,320
      - :doc:`t3_top_first_signoff`
+   * - T4
+     - 205df51
+     - crdsa_sic
+     - GDS with post-route repair, whole sign-off run: slack passes, fails
+       crossings, electrical, routing
+     - +0.59 (flow)
+     - 0
+     - +0.059 (flow)
+     - 0
+     - 9,871 minimum-area
+     - 390,076
+     - :doc:`t4_top_route_repair`

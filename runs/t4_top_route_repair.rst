@@ -57,7 +57,7 @@ the fanout limit (14 against 8), both left by the setup repair that follows
 the repair of slew and capacitance.
 
 The whole ``signoff run signoff/crdsa_sic.toml --record`` on T4 (10 cores)
-passed lock, design, size, structure, equiv, placement, antenna, parasitics,
+passed lock, design, size, structure, equiv, rtl, lvs, ir, placement, antenna, parasitics,
 slack (78 of 78 items), corners, coverage, bench (18 of 18 runs), grid, power,
 constrained, clocks, exceptions, sdc, gatesim and macros. The chain order
 cleared equivalence, the listed crossings, latches and inputs cleared
@@ -83,8 +83,11 @@ structure, and the post-route repair cleared every slack item. It failed:
        patches, before the database was written; the last extraction is
        left to the final report since, not yet rerun
 
-The checks that the run had not reached when this record was written are
-given in ``runs/index.rst`` and the README.
+LVS passed (11 of 11 items) and mutants stayed open at 23 of 30. DRC had not
+finished when this record was written. The run read the bench from a working
+tree that held uncommitted changes to the testbench, so its bench, coverage,
+gate-level and mutant results are for that bench and not for the committed
+one, which the clean-clone run of ``.ci/run`` checks.
 
 Flat timing of the whole hierarchy (``make measure-flat_timing``) on T4:
 

@@ -187,3 +187,15 @@ the stage did not produce the figure.
      - 9,871 minimum-area
      - 390,076
      - :doc:`t4_top_route_repair`
+   * - C2
+     - b331109
+     - both
+     - ``.ci/run`` on a clean clone, empty HOME: passes (34 minutes, with a
+       sign-off run sharing the machine)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`c1_ci`

@@ -372,9 +372,14 @@ enters reset during the access, the access ends with the two-cycle ERROR
 response, and a write may or may not have taken effect. A write whose request
 reached the core before a reset of ``hclk`` takes effect. After ``hresetn``
 the slave does not start a new request until the core has dropped the
-acknowledge of the old one. ``hreadyout`` is 0 while ``hresetn`` is asserted
-and for the two ``hclk`` cycles in which its release is synchronized, so no
-transfer is taken while the slave is in reset. The core's reset reaches the
+acknowledge of the old one. ``hreadyout`` is 1 while ``hresetn`` is asserted,
+as AHB-Lite requires, so a slave in reset never stalls the bus. The release of
+``hresetn`` is synchronized to ``hclk``, and the slave stays in reset until
+the second rising edge of ``hclk`` after it (the third if the release falls
+within a setup time of an edge). An address phase sampled on those edges is
+not seen: the transfer completes with OKAY and no wait state, a read returns 0
+and a write has no effect. The first address phase that the slave takes is the
+one sampled on the third edge after the release. The core's reset reaches the
 slave through a synchronizer, so an access that starts within about two
 ``hclk`` cycles after ``rst_n`` rises still ends with ERROR. ``CTRL.enable``
 is applied to bursts as they arrive. Bursts already queued when a carrier is

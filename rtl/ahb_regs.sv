@@ -70,15 +70,13 @@ module ahb_regs (
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       state <= Ready;
-      hreadyout <= 1'b0;
+      hreadyout <= 1'b1;
       hresp <= 1'b0;
       hrdata <= '0;
       read_id <= 1'b0;
       request <= 1'b0;
     end else begin
       case (state)
-        // hreadyout is low in reset and rises on the first edge after it, so no transfer is lost while the
-        // reset synchronizer still holds this side
         Ready: begin
           hreadyout <= 1'b1;
           hresp <= 1'b0;

@@ -1,5 +1,7 @@
 include = "signoff/crdsa_sic.limits.toml"
 design = "design.json"
+# the kit's DRC decks on the 14 mm2 top ran past their time-out, so every tool gets four times its own
+patience = 4
 
 [files]
 synth = "build/crdsa_sic/results/ihp-sg13g2/crdsa_sic/base/1_2_yosys.v"

@@ -1733,15 +1733,42 @@ module crdsa_sic_tb;
     note("hresetn asserted");
     repeat (6) begin
       @(posedge hclk);
-      if (hreadyout) fail("hreadyout high while hresetn is low");
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("hreadyout %b, hresp %b while hresetn is low", hreadyout, hresp));
     end
     #1;
     hresetn = 1'b1;
     note("hresetn released");
     #1;
+
+    // an address phase on the first edge after the release is not seen
+    u_ahb.transfer(1'b1, REG_CTRL, 3'd2, 32'h0, 1'b0, data, error, wait_states, interrupted);
+    if (error || wait_states != 0 || interrupted)
+      fail($sformatf("write on the first edge after hresetn: error %0d, %0d wait states", error, wait_states));
     u_ahb.transfer(1'b0, REG_CTRL, 3'd2, '0, 1'b0, data, error, wait_states, interrupted);
     if (error || data[3:0] !== 4'hF)
       fail($sformatf("first AHB access after hresetn: error %0d, CTRL %08h", error, data));
+
+    // nor is one on the second edge
+    @(posedge hclk);
+    #5.3;
+    hresetn = 1'b0;
+    repeat (3) begin
+      @(posedge hclk);
+      if (hreadyout !== 1'b1) fail("hreadyout low while hresetn is low");
+    end
+    #1;
+    hresetn = 1'b1;
+    @(posedge hclk);
+    #2;
+    u_ahb.transfer(1'b0, REG_ID, 3'd2, '0, 1'b0, data, error, wait_states, interrupted);
+    if (error || wait_states != 0 || data !== 32'h0)
+      fail($sformatf("read on the second edge after hresetn: error %0d, %0d wait states, data %08h",
+                     error, wait_states, data));
+    u_ahb.transfer(1'b0, REG_ID, 3'd2, '0, 1'b0, data, error, wait_states, interrupted);
+    if (error || wait_states != 1 || data !== ID_VALUE)
+      fail($sformatf("read on the third edge after hresetn: error %0d, %0d wait states, data %08h",
+                     error, wait_states, data));
     expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after hresetn");
     write_register(REG_CTRL, 32'h0000_000F);
     expect_register(REG_CTRL, 32'h0000_000F, 32'h0000_000F, "CTRL after hresetn");

@@ -1,4 +1,4 @@
-.PHONY: signoff handoff views-crdsa_sic top-views stage-times
+.PHONY: signoff handoff handoff-copy views-crdsa_sic top-views stage-times
 
 handoff_folder = build/handoff
 signoff_folder = build/signoff
@@ -29,6 +29,9 @@ handoff:
 	$(MAKE) --no-print-directory views-sic_carrier
 	$(MAKE) --no-print-directory top-views
 	$(MAKE) --no-print-directory views-crdsa_sic
+	$(MAKE) --no-print-directory handoff-copy
+
+handoff-copy:
 	for level in sic_carrier crdsa_sic; do \
 		results=build/$$level/results/ihp-sg13g2/$$level/base; \
 		mkdir -p $(handoff_folder)/$$level; \
@@ -48,13 +51,26 @@ stage-times:
 		$(PYTHON) flow/scripts/stage_times.py build/$$level/logs/ihp-sg13g2/$$level/base --threads $(FLOW_CORES) || exit 1; \
 	done
 
-# both levels to GDS, the sign-off command on each, then the project's own measurements, each run to its end
+# Both levels to GDS, the sign-off command on each, then the project's own measurements, each run to its end.
+# The partition's sign-off runs beside the top's build, and the measurements beside the top's sign-off, whose
+# DRC takes the longest; the top's sign-off waits for the partition's, whose DRC and LVS it reads.
+PARTITION_SIGNOFF_CORES ?= 6
 signoff:
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory views-sic_carrier
+	mkdir -p $(signoff_folder)
 	status=0; \
-	signoff run signoff/sic_carrier.toml --out $(signoff_folder)/sic_carrier -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/crdsa_sic.toml --out $(signoff_folder)/crdsa_sic -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/sic_carrier.toml --record --out $(signoff_folder)/sic_carrier -j $(PARTITION_SIGNOFF_CORES) \
+		> $(signoff_folder)/sic_carrier.log 2>&1 & partition_job=$$!; \
+	{ $(MAKE) --no-print-directory top-views && $(MAKE) --no-print-directory views-crdsa_sic && \
+		$(MAKE) --no-print-directory handoff-copy; } || status=1; \
+	wait $$partition_job || status=1; \
+	cat $(signoff_folder)/sic_carrier.log; \
+	test $$status -eq 0 || exit 1; \
 	for target in scan-sic_carrier scan-crdsa_sic clocks-sic_carrier measure stage-times; do \
-		$(MAKE) --no-print-directory $$target || status=1; \
-	done; \
+		$(MAKE) --no-print-directory $$target || echo "$$target failed"; \
+	done > $(signoff_folder)/measure.log 2>&1 & measure_job=$$!; \
+	signoff run signoff/crdsa_sic.toml --record --out $(signoff_folder)/crdsa_sic -j $(SIGNOFF_CORES) || status=1; \
+	wait $$measure_job; \
+	cat $(signoff_folder)/measure.log; \
+	grep -q " failed$$" $(signoff_folder)/measure.log && status=1; \
 	exit $$status

@@ -59,6 +59,11 @@ export MAX_ROUTING_LAYER = Metal5
 # The top's cells fill about a tenth of the free core, so the placer gathers them by their nets at a moderate
 # density instead of spreading them over the whole L.
 export PLACE_DENSITY = 0.55
+# The routability mode never reached its target here and fell back to its least congested snapshot, whose
+# inflation decided how far the logic spread: with three cells more in the netlist the placed wire length
+# went from 2.2 to 3.9 m and the clock tree builder cloned the core clock multiplexer. Without that mode the
+# placement follows the nets alone, and global routing judges the congestion.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/global_connect.tcl
 export PARTITION_SCAN_CHAINS = $(PROJECT_ROOT)/build/sic_carrier/reports/ihp-sg13g2/sic_carrier/base/scan_chains.txt

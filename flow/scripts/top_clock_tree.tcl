@@ -200,6 +200,10 @@ while {[$step getNet] ne $mux_net} {
     if {$driver eq ""} {
         error "top_clock_tree.tcl: no path from the clock multiplexer to u_part0/clk"
     }
+    if {[[$driver getInst] findITerm A] eq "NULL"} {
+        error "top_clock_tree.tcl: [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])\
+            between the clock multiplexer and u_part0/clk"
+    }
     set step [[$driver getInst] findITerm A]
 }
 set ::partition_root [$step getInst]

@@ -17,12 +17,15 @@ top-views:
 		mv build/crdsa_sic/partition_views.new build/crdsa_sic/partition_views.sha1; \
 	fi
 
-# timing views of the top, one corner a session
+# timing views of the top, one corner a session, and its abstract obstructed as the L
+top_notch = $(shell $(PYTHON) flow/scripts/top_outline.py notch $(partition_results)/sic_carrier.lef \
+	$(shell sed -n 's/^export PARTITION_CHANNEL = //p' flow/crdsa_sic/config.mk) $(shell sed -n 's/^export TOP_SPINE = //p' flow/crdsa_sic/config.mk))
 views-crdsa_sic:
 	$(MAKE) --no-print-directory final-crdsa_sic
 	$(call flow_make,crdsa_sic) do-generate_abstract CORNERS=fast
 	$(call flow_make,crdsa_sic) do-generate_abstract CORNERS=typ
 	$(call flow_make,crdsa_sic) do-generate_abstract CORNERS=slow
+	$(PYTHON) flow/scripts/lef_notch.py $(top_results)/crdsa_sic.lef $(top_notch)
 
 # GDS, LEF, Liberty by corner, netlist, SPEF and the flow's SDC of both levels
 handoff:

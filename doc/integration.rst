@@ -12,51 +12,49 @@ and the design in the architecture specification.
 Outline
 -------
 
-The block is an L of about 5,200 by 2,530 um. The decoder fills the notch at
-the northeast corner, about a third of the width and 40% of the height. The
-notch is kept clear, and the block places no cell, wire or supply strap in
-it.
-Over the rest of its outline the block uses every layer up to TopMetal2, so
-chip routing passes around it. The exact outline is the one in the delivered
-LEF.
+The block's bounding box is 5,126.40 by 2,789.64 um. The decoder fills the
+notch at the northeast corner, which starts at x = 3,417.60 um and
+y = 1,674.54 um and runs to the block's north and east edges, so it is
+1,708.80 um wide (a third of the width) and 1,115.10 um high (40% of the
+height). The block places no cell, wire or supply strap in the notch, and its
+routed layout carries a routing obstruction there on every layer.
 
-.. list-table::
-   :header-rows: 1
+Over the rest of the L the block uses every layer up to TopMetal2, so chip
+routing passes around it. The LEF gives the L twice: as the two rectangles of
+its OVERLAP outline, and as obstructions of the same two rectangles on Metal1
+to TopMetal2. The notch is free in the LEF on every layer.
 
-   * - Pins
-     - Edge
-     - Layers
-   * - ``smpN_*``
-     - west edge, at the channel between the lower and upper rows
-     - Metal3, Metal5
-   * - ``rgn_*``, ``cln_*``
-     - south inner edge of the notch, nearest the inside corner
-     - Metal2, Metal4
-   * - ``clk``, ``rst_n``, AHB, TAP, test and scan
-     - south edge, in the middle third
-     - Metal2, Metal4
+Pins
+----
+
+Every signal pin is 0.20 um wide and reaches 0.72 um into the block from its
+edge.
+Samples enter on the west edge at the channel between the lower and upper
+rows, on Metal3 and Metal5, with two pins at each position. The burst input
+and the cleaned-slot output sit on the south inner edge of the notch, nearest
+the inside corner, alternately on Metal2 and Metal4, and point down into the
+block. The west inner edge of the notch has no pins. Clock, reset, AHB-Lite,
+TAP, test and scan pins are on the south edge under the top region, between
+``u_part0`` and ``u_part1``, on Metal2 at a pitch of 11.52 um.
+
+The tables below are generated from the top's LEF by ``make pin-map``, and
+the positions are those of the pin centres. They were last generated from
+the views of run T4.
+
+.. include:: pin_map.inc
 
 Supply taps
 -----------
 
 Supply enters the block at five TopMetal2 taps per rail, three on the south
 edge and two on the north edge. The chip fixes these positions, and the
-block's grid and its IR analysis are built for them. The north edge is two
-thirds of the width long because the notch takes its east third, so the taps
-are spread evenly at the centre of each third of the width.
+block's grid and its IR analysis are built for them. Each tap lies on the
+outermost TopMetal2 strap of its rail. The north edge of the L is two thirds
+of the width long because the notch takes its east third, so the taps are at
+the centre of each third of the width (1/6, 1/2 and 5/6). The table is
+generated with the pin map from the sign-off configuration's supply sources.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Position from the west edge
-     - At 5,200 um
-   * - south
-     - 1/6, 1/2 and 5/6 of the width
-     - 867, 2,600 and 4,333 um
-   * - north
-     - 1/6 and 1/2 of the width
-     - 867 and 2,600 um
+.. include:: supply_taps.inc
 
 The static drop inside the block stays within 2% per rail at 1.25 times the
 larger of full-load cancellation and scan shift, which is 1.6% at the
@@ -89,17 +87,110 @@ Clocks
      - the chip's test clock
      - replaces the other three while ``test_mode`` is 1
 
-The block needs no relation between ``clk``, ``hclk`` and ``tck``. The port
-budgets that the chip must meet are given in the architecture specification,
-section Timing budgets.
+The block needs no relation between ``clk``, ``hclk`` and ``tck``. Inside the
+block ``test_clk`` reaches the three trees through multiplexers selected by
+``test_mode``. The chip balances its own registers on each clock to the
+block's registers, using the insertion delay that the block's Liberty gives
+for the clock pin. The views of run T4 give these values, without OCV
+derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Slow corner
+     - Typical corner
+     - Fast corner
+   * - ``clk``
+     - 2.25 to 4.90 ns
+     - 1.49 to 3.17 ns
+     - 1.05 to 2.19 ns
+   * - ``hclk``
+     - 4.96 to 5.26 ns
+     - 3.15 to 3.32 ns
+     - 2.16 to 2.24 ns
+   * - ``tck``
+     - 4.54 to 4.87 ns
+     - 2.88 to 3.08 ns
+     - 1.98 to 2.08 ns
+   * - ``test_clk``
+     - 2.50 to 5.67 ns
+     - 1.65 to 3.59 ns
+     - 1.16 to 2.43 ns
+
+The registers on ``clk`` sit at the upper end of their range: run T4
+measured 5.08 ns of register insertion at the slow corner, with derates.
+
+Port budgets
+------------
+
+Each budget is the part of the period that the chip may use outside the
+block. It counts from the mean clock arrival at the block's registers, in
+both directions, and the block uses the rest less the 0.3 ns setup
+uncertainty. The minimum of every budget is 0 ns, so the block accepts an
+input that changes right at the mean clock arrival, and holds each output
+until then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget
+   * - samples
+     - ``smpN_*``
+     - ``clk``
+     - 3.8 ns
+   * - regenerated bursts
+     - ``rgn_*``
+     - ``clk``
+     - 5.2 ns
+   * - cleaned slots
+     - ``cln_*``
+     - ``clk``
+     - 4.3 ns
+   * - AHB-Lite
+     - ``h*`` apart from ``hclk`` and ``hresetn``
+     - ``hclk``
+     - 9 ns
+   * - TAP
+     - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 20 ns
+   * - scan, outside the scan modes
+     - ``scan_in*``, ``scan_out*``
+     - ``clk``
+     - 3.8 ns
+   * - every port in shift and capture
+     - every data, AHB-Lite, TAP and scan port
+     - ``test_clk``
+     - 16 ns
+
+The block's Liberty counts every arc from the clock pin. With the period T,
+the budget B, the setup uncertainty U and the mean insertion delay M of the
+registers, a view meets its budgets when every input's setup arc is at most
+T - U - B - M and every clock-to-output arc is at most T - U - B + M. An arc
+of the falling edge (``tdo``, and ``scan_out[0]`` in the scan modes) has T/2
+in place of T. ``make check-views`` holds both levels' views to this rule and
+to the pin plan. Because the Liberty gives only the least and greatest
+insertion delay, it judges inputs at the greatest and outputs at the least,
+and reports an arc that is met only within that range as undecided.
+
+``rst_n``, ``hresetn`` and ``trst_n`` are asynchronous and have no budget.
+Each is bounded to 9.52 ns from its pin to the first register. ``test_mode``
+is static and ``scan_en`` is static within each mode. The AHB-Lite inputs that
+the slave does not read have no timing arcs: ``haddr[31:8]``, ``htrans[0]``,
+``hburst``, ``hprot``, ``hmastlock`` and ``hwdata[31:4]``.
 
 Resets
 ------
 
 The three resets are active low. Each may be asserted at any time,
-asynchronously, and alone. The block synchronizes the release inside, so the
-chip need not. While ``test_mode`` is 1 the reset pins drive the registers
-directly, so the tester holds all three inactive during shift and capture.
+asynchronously, and alone, and they may be released in any order. The block
+synchronizes every release inside, so the chip need not. While
+``test_mode`` is 1 the reset pins drive the registers directly, so the tester
+holds all three inactive during shift and capture.
 
 .. list-table::
    :header-rows: 1
@@ -110,19 +201,27 @@ directly, so the tester holds all three inactive during shift and capture.
    * - ``rst_n``
      - core
      - ``smpN_ready``, ``rgn_ready`` and ``cln_valid`` are 0 during the
-       reset, and ``rgn_ready`` stays 0 for 256 cycles after it. The writers
-       discard samples until the next ``sof``. AHB accesses to core
-       registers end with ERROR.
+       reset, and ``rgn_ready`` stays 0 for 256 cycles after it while the
+       slot-state table is cleared. The writers discard samples until the
+       next ``sof``. AHB accesses to core registers end with ERROR, also
+       those that start within about two ``hclk`` cycles after the release.
    * - ``hresetn``
      - AHB
-     - The core keeps running, and an access in flight ends cleanly.
+     - ``hreadyout`` is 1 while the reset is asserted, so the slave never
+       stalls the bus. The slave leaves reset on the second rising edge of
+       ``hclk`` after the release. An address phase sampled on those two
+       edges completes with OKAY and no wait state, a read returns 0 and a
+       write has no effect. The first transfer taken is the one whose
+       address phase is sampled on the third edge. The core keeps running.
    * - ``trst_n``
      - TAP
-     - The core keeps running. A memory BIST in progress is aborted and the
-       block resumes as after a BIST.
+     - The core keeps running. A memory BIST in progress is aborted, and the
+       block resumes as after a BIST, with ``rgn_ready`` 0 for 256 cycles and
+       the writers waiting for the next ``sof``.
 
-The full behaviour is in the interface specification, section Clocks and
-resets.
+A reset of ``hclk`` alone ends an access in flight cleanly, and a write whose
+request had reached the core before the reset takes effect. The full behaviour
+is in the interface specification, sections Clocks and resets and Registers.
 
 Decoder
 -------
@@ -138,7 +237,8 @@ complete, and the eight queue entries are shared by all four carriers, so
 held bursts stop the input for the others. The bursts of frame N must also
 arrive, and leave time for their cancellation, before the last sample of frame
 N+1 on the same carrier, because at that swap frame N is abandoned and its
-remaining bursts are dropped.
+remaining bursts are dropped. A replica is cancelled within 320 cycles of its
+first correlator read when no other job waits.
 
 Cleaned-slot receiver
 ---------------------
@@ -183,8 +283,10 @@ Scan
      - a file delivered with the hand-off, giving each chain's flops in
        shift order and its length
 
-The chains include their lockup latches, and every ``scan_out`` is driven
-by a rising-edge flop of ``test_clk``.
+The chains include their lockup latches. ``scan_out[0]`` is driven by the
+TAP's ``tdo`` register, which changes on the falling edge of ``test_clk`` and
+adds no cycle of shift. Every other ``scan_out`` is driven by a rising-edge
+flop of ``test_clk``.
 
 TAP
 ---
@@ -235,11 +337,11 @@ top and the partition.
    * - GDS
      - final layout, with the macros
    * - LEF
-     - abstract with the L outline, pins, TopMetal2 supply taps and
+     - abstract with the L outline, pins, TopMetal2 supply pins and
        obstructions
    * - Liberty
-     - timing model per corner: slow (1.08 V, 125 C), typical (1.20 V, 25 C)
-       and fast (1.32 V, -40 C)
+     - timing model per corner, with the clock pins' insertion delay: slow
+       (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
    * - netlist
      - final Verilog netlist, with scan
    * - SPEF
@@ -250,3 +352,50 @@ top and the partition.
      - flops of each chain in shift order
    * - results
      - timing and IR results of the final run
+
+The Liberty views are written without OCV derates, one corner a session.
+
+Open items
+----------
+
+The block is not signed off. The items below are open on the runs named, and
+their figures are replaced by those of the final run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run
+     - Figure
+   * - mutants of the top's testbench
+     - T4
+     - 23 of 30 caught, against 26
+   * - mutants of the partition's run
+     - R5
+     - 23 of 30 caught (76.7%), against 85%
+   * - crossing from ``u_tap.tdo`` to ``scan_out[0]``
+     - T4
+     - unlisted in the run, listed since and not run again
+   * - slew and capacitance at the top
+     - T4
+     - 16 of 37 items, among them the queue macro's ``A_DIN[22]`` at
+       0.891 ns against 0.595 ns
+   * - minimum-area rule at the top
+     - T4
+     - 9,871 misses, fixed in the repair stage since and not run again
+   * - levels
+     - R5
+     - the partition's own run is open on its mutants
+   * - flat timing, hold
+     - T4
+     - -0.010 ns (func, fast) and -0.025 ns (shift and capture, fast), and
+       the script's clock-input check fails in every mode
+   * - top's LEF obstructed the notch
+     - T4
+     - all seven layers, fixed in the views target since and not rebuilt
+   * - ``tdo`` against ``test_clk`` in the top's view
+     - T4
+     - 6.226 ns, undecided between 6.203 and 9.366 ns
+   * - ``scan_out`` in func in the partition's view
+     - R5
+     - 2.460 ns, undecided between 1.470 and 2.630 ns

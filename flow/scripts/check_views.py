@@ -192,6 +192,8 @@ def numbers(text):
 
 
 def table_value(group, load):
+    if "values" not in group.attributes:
+        raise ViewError(f"a {group.kind} table has no values")
     axis = group.attributes.get("index_1")
     points = numbers(group.attributes["values"])
     if axis is None:
@@ -250,6 +252,8 @@ def liberty_view(path, level, loads):
             values = [table_value(found[0], load) for found in tables if found]
             value = min(values) if kind == "min_clock_tree_path" else max(values)
             arcs.append({"clock": timing.attributes.get("related_pin", name), "type": kind, "value": value})
+        if pin.attributes.get("direction") not in ("input", "output"):
+            raise ViewError(f"{path}: pin {name} has direction {pin.attributes.get('direction')}")
         view[name] = {"direction": pin.attributes.get("direction"), "clock": pin.attributes.get("clock") == "true",
                       "arcs": arcs}
     return view

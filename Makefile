@@ -11,6 +11,7 @@ all: handoff
 -include flow/top.mk
 -include flow/measure.mk
 -include flow/signoff.mk
+-include flow/views.mk
 
 # function: model, vectors, bench, coverage and mutants
 model-test:

@@ -1,17 +1,16 @@
 Design review
 =============
 
-The architecture was reviewed, with the requirements alone, by reviewers who
-had no part in it. Each review took one class of failure (ordinary operation,
-limits and mode changes, and budgets) and worked concrete cases through the
-whole design, recomputing its budgets and checking each finding against the
-kit's views. Only faults that could be shown with a failing case were
-reported, and the architecture was changed as stated below. A second review
-read the changed architecture again and found R1 to R4. O2 was found in both
-the first and the second class and is listed once, so there is no separate
-L2. A finding is serious when it gives a wrong result or misses a target, and
-minor otherwise. Later changes to the architecture are reviewed in the same
-way.
+The architecture was checked against the requirements one class of failure
+at a time (ordinary operation, limits and mode changes, and budgets), by
+working concrete cases through the whole design, recomputing its budgets and
+checking each finding against the kit's views. Only faults that could be shown
+with a failing case are listed, and the architecture was changed as stated
+below. A second pass over the changed architecture found R1 to R4. O2 was
+found in both the first and the second class and is listed once, so there is
+no separate L2. A finding is serious when it gives a wrong result or misses a
+target, and minor otherwise. Later changes to the architecture are checked in
+the same way.
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +173,56 @@ way.
      - Settled as word-by-word round robin. Each carrier's slots stay whole
        and in order, and the receiver keeps a word count per carrier.
      - bench run ``workload`` with four carriers and ``cln_ready`` throttled
+
+Findings on the first full pass
+-------------------------------
+
+The reports of the first routed pass of both levels (runs R5, T3 and T4) and
+the documents written from them were read against the AHB-Lite protocol and
+the rules of this project. These findings came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - ``hreadyout`` was 0 while ``hresetn`` was asserted, and AHB-Lite
+       requires HIGH in reset. A chip whose HREADY multiplexer selects this
+       slave, or which resets ``hresetn`` alone while the bus is busy, stalls
+       the whole bus.
+     - serious
+     - ``hreadyout`` resets to 1. The interface specification (Registers)
+       states that an address phase on the two ``hclk`` edges in which the
+       release is synchronized completes with OKAY and no wait state and has
+       no effect. This is an RTL change after freeze, recorded in the README.
+     - bench run ``reset_ahb``: ``hreadyout`` and ``hresp`` in every cycle of
+       reset, a write on the first and a read on the second edge after the
+       release, and the first access that is taken; the top laid out again
+       from synthesis (run T5)
+   * - P2
+     - The sign-off run of T4 read a testbench with uncommitted edits, so its
+       bench, coverage, gate-level and mutant results belong to no commit.
+     - minor
+     - Every sign-off run recorded from then on is made from a clean checkout
+       of the commit that it names (``make signoff``, or its steps, on a fresh
+       clone).
+     - the run records in ``runs/``
+   * - P3
+     - The README's row for the top's IR drop said "passes" with no figure.
+     - minor
+     - Every row of the targets table gives its figure and the run that made
+       it.
+     - the README's targets table
+   * - P4
+     - Power figures disagreed across the README (28.9 mW at sign-off, 31.1 mW
+       and 36.4 mW at the workload).
+     - minor
+     - One set of power figures, from the final run, with its corner and
+       activity.
+     - the README's targets table
+

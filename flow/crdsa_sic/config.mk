@@ -59,10 +59,9 @@ export MAX_ROUTING_LAYER = Metal5
 # The top's cells fill about a tenth of the free core, so the placer gathers them by their nets at a moderate
 # density instead of spreading them over the whole L.
 export PLACE_DENSITY = 0.55
-# The routability mode never reached its target here and fell back to its least congested snapshot, whose
-# inflation decided how far the logic spread: with three cells more in the netlist the placed wire length
-# went from 2.2 to 3.9 m and the clock tree builder cloned the core clock multiplexer. Without that mode the
-# placement follows the nets alone, and global routing judges the congestion.
+# The routability mode never reached its target here (runs T4 and T5) and fell back to its least congested
+# snapshot, adding about 10% of inflation for no gain. At a tenth of the free core the top is not bound by
+# congestion, which global routing judges.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/global_connect.tcl
@@ -74,6 +73,11 @@ export PARTITION_SCAN_CHAINS = $(PROJECT_ROOT)/build/sic_carrier/reports/ihp-sg1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_muxes.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# The tree builder balanced the partitions' insertion delay against the top's registers on its own, adding
+# 307 delay buffers and a clone of the core clock multiplexer in run T5, which top_clock_tree.tcl then
+# balances again. The builder is told to ignore the views' insertion delay, and the script alone balances.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree.tcl
 export TOP_SDC = $(PROJECT_ROOT)/constraints/crdsa_sic.sdc

@@ -13,6 +13,8 @@ measure_taps = $(shell python3 -c 'import sys, tomllib; \
 measure_load_saif = $(measure_build)/workload/workload.saif
 measure_load_scope = workload_activity/bench/dut/u_part0
 measure_shift_saif = $(measure_build)/shift.saif
+measure_clock_ports = $(shell python3 -c 'import json, sys; \
+	print(" ".join(clock["port"] for clock in json.load(open(sys.argv[1]))["clocks"]))' $(1))
 
 .PHONY: measure measure-hold_buffers measure-utilization measure-flat_timing measure-flat_timing-sic_carrier
 .PHONY: measure-scan_power measure-ir_flat measure-workload_activity measure-shift_activity
@@ -40,7 +42,7 @@ measure-utilization:
 measure-flat_timing:
 	status=0; \
 	for mode in $(MEASURE_MODES); do for corner in $(MEASURE_CORNERS); do \
-		MEASURE_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_TOP=crdsa_sic \
+		MEASURE_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_TOP=crdsa_sic MEASURE_CLOCK_PORTS="$(call measure_clock_ports,design.json)" \
 		MEASURE_TOP_NETLIST=$(measure_top)/6_final.v MEASURE_TOP_SPEF=$(measure_top)/6_final.spef \
 		MEASURE_PARTITION_NETLIST=$(measure_partition)/6_final.v MEASURE_PARTITION_SPEF=$(measure_partition)/6_final.spef \
 		MEASURE_SDC=constraints/crdsa_sic.sdc sta -exit -no_init -threads $(MEASURE_THREADS) \
@@ -53,7 +55,7 @@ measure-flat_timing:
 measure-flat_timing-sic_carrier:
 	status=0; \
 	for mode in $(MEASURE_MODES); do for corner in $(MEASURE_CORNERS); do \
-		MEASURE_MODE=$$mode MEASURE_CORNER=$$corner \
+		MEASURE_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_CLOCK_PORTS="$(call measure_clock_ports,designs/sic_carrier.json)" \
 		MEASURE_PARTITION_NETLIST=$(measure_partition)/6_final.v MEASURE_PARTITION_SPEF=$(measure_partition)/6_final.spef \
 		MEASURE_SDC=constraints/sic_carrier.sdc sta -exit -no_init -threads $(MEASURE_THREADS) \
 		flow/scripts/measure_flat_timing.tcl > $(measure_build)/flat_timing_sic_carrier_$${mode}_$${corner}.log 2>&1 || status=1; \

@@ -54,9 +54,11 @@ abstract-sic_carrier:
 	$(call flow_make,sic_carrier) do-generate_abstract ABSTRACT_SOURCE=$(PARTITION_STAGE) CORNERS=typ
 	$(call flow_make,sic_carrier) do-generate_abstract ABSTRACT_SOURCE=$(PARTITION_STAGE) CORNERS=slow
 
-# the hand-off views, from the routed partition
+# the hand-off views, from the routed partition, and its clock report, by whose insertion delays the top
+# balances its tree
 views-sic_carrier: final-sic_carrier
 	$(MAKE) --no-print-directory abstract-sic_carrier PARTITION_STAGE=6_final
+	$(MAKE) --no-print-directory clocks-sic_carrier CLOCK_STAGE=6_final
 
 ci-place: place-sic_carrier
 	$(MAKE) --no-print-directory check-sic_carrier

@@ -65,7 +65,8 @@ export PARTITION_SCAN_CHAINS = $(PROJECT_ROOT)/build/sic_carrier/reports/ihp-sg1
 
 # clock tree
 # Liberty's fanout limit of 8 binds the tree's buffers. The partitions' registers are balanced against the
-# top's by the insertion delay that their timing views give, and the scheduler's tables lead the registers.
+# top's at both corners by their mean insertion delay from the clock pin, which the partition's clock report
+# gives, and the scheduler's tables lead the registers.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_muxes.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
@@ -73,6 +74,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree.tcl
 export TOP_SDC = $(PROJECT_ROOT)/constraints/crdsa_sic.sdc
 export TABLE_CLOCK_LEAD = 1.0
+export PARTITION_CLOCKS = $(PROJECT_ROOT)/build/sic_carrier/reports/ihp-sg13g2/sic_carrier/base/clock_6_final.txt
 
 # timing repair
 # A margin of 0.05 ns left two test_clk endpoints at -0.054 ns after routing in run T2. In run T3 sign-off

@@ -59,7 +59,21 @@ proc clock_summary {} {
             error "clock_report.tcl: the clock reaches no $group, so the tree is not built or not propagated"
         }
     }
+
+    # The clock port's arrival is the driving cell's delay into the clock net. In the top the tree above the
+    # partition drives that net instead, so the top counts the registers' insertion delay from this arrival.
+    dict for {corner arrivals} [clock_sink_arrivals [list [sta::get_port_pin [get_ports clk]]]] {
+        set value [expr {[lindex [dict values $arrivals] 0] * 1e9}]
+        dict set summary clock_pin $corner [list 1 $value $value $value]
+    }
+    if {![dict exists $summary clock_pin]} {
+        error "clock_report.tcl: no clock arrival at the clock port"
+    }
     return $summary
+}
+
+proc clock_insertion {summary corner} {
+    return [expr {[lindex [dict get $summary registers $corner] 2] - [lindex [dict get $summary clock_pin $corner] 2]}]
 }
 
 proc clock_lead {summary corner} {
@@ -77,6 +91,10 @@ proc clock_print {summary {channel stdout}} {
     }
     foreach corner [dict keys [dict get $summary registers]] {
         puts $channel [format "frame-store lead at %s: %.3f ns" $corner [clock_lead $summary $corner]]
+    }
+    foreach corner [dict keys [dict get $summary registers]] {
+        puts $channel [format "register insertion from the clock pin at %s: %.3f ns" $corner \
+            [clock_insertion $summary $corner]]
     }
 }
 

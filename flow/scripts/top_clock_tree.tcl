@@ -1,29 +1,47 @@
+# Wire delay is the same at both corners while cell delay grows about 2.3 times from the fast corner to the
+# slow one, so a branch with long wires, such as the one to u_part0, met the registers at one corner only.
+# The clock wires are therefore buffered every 500 um before the balance, although the repair warns that
+# wires shorter than about 1.5 mm add delay.
+repair_clock_nets -max_wire_length 500
+
 # port budgets now count from the built tree
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
 
-# A partition's registers see its clock pin's arrival plus the insertion delay of its timing view, which the
+# A partition's registers see its clock pin's arrival plus their mean insertion delay from that pin, which the
 # tree builder leaves out, so the partitions' registers came out over a nanosecond after the top's. The top's
 # register tree is therefore delayed at its root, and a partition that is then early gets a delay at its pin,
-# until every partition's registers are within a tenth of a nanosecond of the top's at the slow corner. The
+# until every partition's registers are within a tenth of a nanosecond of the top's at both corners. The
 # scheduler's tables sit on the partitions' branch and would then lead the registers by over 2 ns, so each
-# gets a delay at its clock pins until it leads by TABLE_CLOCK_LEAD, which covers their inputs' hold time as
-# the frame stores' lead does in the partition. In the scan modes the test clock runs the AHB and TAP trees too,
-# so their roots are delayed as well, until their registers meet the core registers within the same tenth.
-proc view_insertion {corner} {
-    foreach file $::env([string toupper $corner]_LIB_FILES) {
-        if {[file tail $file] eq "sic_carrier_$corner.lib"} {
-            set text [read [set handle [open $file]]]
-            close $handle
-            if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $text -> value]} {
-                return $value
-            }
-            error "top_clock_tree.tcl: no clock insertion delay in $file"
+# gets a delay at its clock pins until it leads by TABLE_CLOCK_LEAD at the slow corner, which covers their
+# inputs' hold time as the frame stores' lead does in the partition. In the scan modes the test clock runs
+# the AHB and TAP trees too, so their roots are delayed as well, until their registers meet the core
+# registers within the same tenth.
+
+# The partition's clock report gives the mean insertion delay of its registers from its clock pin at each
+# corner. Balanced on the timing view's max_clock_tree_path instead, which lies 0.5 ns above that mean at the
+# slow corner, the partitions' registers ended up to 0.5 ns before the top's.
+proc partition_insertion {} {
+    if {![file exists $::env(PARTITION_CLOCKS)]} {
+        error "top_clock_tree.tcl: no clock report of the partition, $::env(PARTITION_CLOCKS) (make clocks-sic_carrier)"
+    }
+    set insertion {}
+    set handle [open $::env(PARTITION_CLOCKS)]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^register insertion from the clock pin at (\S+): ([\d.]+) ns} $line -> corner value]} {
+            dict set insertion $corner $value
         }
     }
-    error "top_clock_tree.tcl: no timing view of sic_carrier at the $corner corner"
+    close $handle
+    foreach corner $::env(CORNERS) {
+        if {![dict exists $insertion $corner]} {
+            error "top_clock_tree.tcl: no register insertion at the $corner corner in $::env(PARTITION_CLOCKS)"
+        }
+    }
+    return $insertion
 }
+set ::partition_insertion [partition_insertion]
 
 # mean of the early and late rising arrival of a clock at each pin, in ns, so that the derates cancel
 proc clock_arrivals {pins {clock clk}} {
@@ -52,7 +70,11 @@ proc clock_arrivals {pins {clock clk}} {
     return $found
 }
 
-# {corner {registers MEAN u_part0 ARRIVAL ...}}, partitions with their view's insertion delay
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# {corner {registers MEAN u_part0 ARRIVAL ...}}, partitions with their registers' insertion delay
 proc clock_balance {} {
     set registers {}
     foreach pin [all_registers -clock_pins] {
@@ -62,18 +84,26 @@ proc clock_balance {} {
         }
     }
     set balance {}
-    dict for {corner arrivals} [clock_arrivals $registers] {
-        set values [dict values $arrivals]
-        dict set balance $corner registers [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set core [clock_arrivals $registers]
+    dict for {corner arrivals} $core {
+        dict set balance $corner registers [mean [dict values $arrivals]]
+    }
+
+    # The AHB and TAP registers meet the core registers only in the scan modes, where the test clock reaches
+    # all three multiplexers alike. They are compared with the core registers under the test clock, whose
+    # path to each multiplexer is the same, and not under their own clocks, whose ports lie apart.
+    dict for {corner arrivals} [clock_arrivals $registers test_clk] {
+        set core_pins [dict keys [dict get $core $corner]]
+        set offset($corner) [expr {[dict get $balance $corner registers] -
+            [mean [lmap pin $core_pins {dict get $arrivals $pin}]]}]
     }
     foreach clock {hclk tck} {
-        dict for {corner arrivals} [clock_arrivals [all_registers -clock $clock -clock_pins] $clock] {
-            set values [dict values $arrivals]
-            dict set balance $corner $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        dict for {corner arrivals} [clock_arrivals [all_registers -clock $clock -clock_pins] test_clk] {
+            dict set balance $corner $clock [expr {[mean [dict values $arrivals]] + $offset($corner)}]
         }
     }
     dict for {corner arrivals} [clock_arrivals [get_pins u_part*/clk]] {
-        set insertion [view_insertion $corner]
+        set insertion [dict get $::partition_insertion $corner]
         dict for {pin arrival} $arrivals {
             dict set balance $corner [lindex [split $pin /] 0] [expr {$arrival + $insertion}]
         }
@@ -142,30 +172,58 @@ proc remove_stage {name} {
     odb::dbNet_destroy $out
 }
 
-# Delay cells, longest first. A stage of one kind added anything from 0 to 1 ns according to its load, so
-# each is tried in turn and taken out again while the group it delays ends later than wanted.
+# Delay cells and buffers, longest first. A stage of one kind added anything from 0 to 1 ns according to its
+# load, so the kinds are tried in turn and the one that leaves the group nearest its wanted arrival at the
+# worse corner is kept. The first kind that ends early at every corner is the last one worth trying.
 set ::stage_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2
     sg13g2_buf_4 sg13g2_buf_16}
 
-# the longest stage at net that leaves the group's slow arrival no later than limit; 0 when none helps
-proc fitted_stage {net filter name group limit} {
-    set before [dict get $::balance slow $group]
+# the larger distance of a group from its wanted arrival over the corners that want one
+proc balance_error {balance group wanted} {
+    set worst 0.0
+    dict for {corner arrival} $wanted {
+        set worst [expr {max($worst, abs([dict get $balance $corner $group] - $arrival))}]
+    }
+    return $worst
+}
+
+# the stage at net that brings the group nearest its wanted arrival {corner ns}; 0 when none helps
+proc fitted_stage {net filter name group wanted} {
+    set best ""
+    set best_error [balance_error $::balance $group $wanted]
     foreach master $::stage_masters {
         delay_stage $net $filter $name $master
         global_connect
         estimate_parasitics -placement
         set balance [clock_balance]
-        set after [dict get $balance slow $group]
-        if {$after <= $limit && $after > $before + 0.005} {
-            set ::balance $balance
-            return 1
+        set error [balance_error $balance $group $wanted]
+        set early 1
+        dict for {corner arrival} $wanted {
+            if {[dict get $balance $corner $group] > $arrival} {
+                set early 0
+            }
         }
-        puts "top_clock_tree.tcl: $name ($master) would put $group at [format %.3f $after] ns, taken out"
+        set arrivals [lmap corner [dict keys $wanted] {format %.3f [dict get $balance $corner $group]}]
+        puts "top_clock_tree.tcl: $name ($master) would put $group at [join $arrivals /] ns ([join [dict keys $wanted] /])"
         remove_stage $name
+        if {$error < $best_error - 0.001 && [dict get $balance slow $group] > [dict get $::balance slow $group] + 0.005} {
+            set best $master
+            set best_error $error
+        }
+        if {$early} {
+            break
+        }
+    }
+    if {$best ne ""} {
+        delay_stage $net $filter $name $best
     }
     global_connect
     estimate_parasitics -placement
-    return 0
+    if {$best eq ""} {
+        return 0
+    }
+    set ::balance [clock_balance]
+    return 1
 }
 
 # the output of the test-clock multiplexer that a clock port reaches through buffers
@@ -232,42 +290,51 @@ foreach name $table_names {
     }
 }
 
-set tolerance 0.1
+set ::tolerance 0.1
 set ::balance [clock_balance]
+set corners [dict keys $::balance]
+set partitions [dict keys [dict remove [dict get $::balance slow] registers hclk tck {*}$table_names]]
 puts "top_clock_tree.tcl: tree as built"
 balance_print $::balance
 set stages 0
 for {set round 0} {$round < 32} {incr round} {
-    set slow [dict get $::balance slow]
-    set target [dict get $slow registers]
-    set partitions [dict remove $slow registers hclk tck {*}$table_names]
-    set latest [tcl::mathfunc::max {*}[dict values $partitions]]
+    set target [dict map {corner groups} $::balance {dict get $groups registers}]
+    set latest {}
+    set late 0
+    foreach corner $corners {
+        dict set latest $corner [tcl::mathfunc::max {*}[lmap partition $partitions {dict get $::balance $corner $partition}]]
+        if {[dict get $latest $corner] - [dict get $target $corner] > $::tolerance} {
+            set late 1
+        }
+    }
+    # registers up to the latest partition, then earlier partitions, the AHB and TAP trees and the tables up to
+    # the registers
     set changed 0
-    if {$latest - $target > $tolerance} {
-        # registers up to the latest partition
-        incr changed [fitted_stage $mux_net register_side clk_register_delay_$stages registers [expr {$latest + $tolerance}]]
+    if {$late} {
+        incr changed [fitted_stage $mux_net register_side clk_register_delay_$stages registers $latest]
         incr stages
-    } else {
-        # earlier partitions, the AHB and TAP trees and the tables up to the registers
-        set limit [expr {$target + $tolerance}]
-        dict for {partition arrival} $partitions {
-            if {$target - $arrival > $tolerance} {
+    }
+    if {!$changed} {
+        foreach partition $partitions {
+            if {[balance_error $::balance $partition $target] > $::tolerance} {
                 set pin [[$block findInst $partition] findITerm clk]
-                incr changed [fitted_stage [$pin getNet] [list is_pin $pin] clk_${partition}_delay_$stages $partition $limit]
+                incr changed [fitted_stage [$pin getNet] [list is_pin $pin] clk_${partition}_delay_$stages $partition $target]
                 incr stages
             }
         }
         foreach clock {hclk tck} {
-            if {$target - [dict get $slow $clock] > $tolerance} {
-                incr changed [fitted_stage [mux_output $clock] every_load clk_${clock}_delay_$stages $clock $limit]
+            if {[balance_error $::balance $clock $target] > $::tolerance} {
+                incr changed [fitted_stage [mux_output $clock] every_load clk_${clock}_delay_$stages $clock $target]
                 incr stages
             }
         }
+        # the tables' lead holds at the slow corner, as the frame stores' does
+        set lead [dict create slow [expr {[dict get $target slow] - $::env(TABLE_CLOCK_LEAD)}]]
         foreach name $table_names {
-            if {$target - $::env(TABLE_CLOCK_LEAD) - [dict get $slow $name] > $tolerance} {
+            if {[dict get $lead slow] - [dict get $::balance slow $name] > $::tolerance} {
                 set inst [$block findInst $name]
                 incr changed [fitted_stage [[$inst findITerm A_CLK] getNet] [list on_inst $inst] clk_table_delay_$stages \
-                    $name [expr {$limit - $::env(TABLE_CLOCK_LEAD)}]]
+                    $name $lead]
                 incr stages
             }
         }
@@ -278,15 +345,18 @@ for {set round 0} {$round < 32} {incr round} {
     balance_print $::balance
 }
 set balance $::balance
-set slow [dict get $balance slow]
-dict for {partition arrival} [dict remove $slow registers {*}$table_names] {
-    if {abs($arrival - [dict get $slow registers]) > $tolerance} {
-        error "top_clock_tree.tcl: $partition's registers [format %.3f $arrival] ns against the top's\
-            [format %.3f [dict get $slow registers]] ns at the slow corner"
+foreach corner $corners {
+    set groups [dict get $balance $corner]
+    dict for {group arrival} [dict remove $groups registers {*}$table_names] {
+        if {abs($arrival - [dict get $groups registers]) > $::tolerance} {
+            error "top_clock_tree.tcl: $group's registers [format %.3f $arrival] ns against the top's\
+                [format %.3f [dict get $groups registers]] ns at the $corner corner"
+        }
     }
 }
+set slow [dict get $balance slow]
 foreach name $table_names {
-    if {abs([dict get $slow registers] - [dict get $slow $name] - $::env(TABLE_CLOCK_LEAD)) > $tolerance} {
+    if {abs([dict get $slow registers] - [dict get $slow $name] - $::env(TABLE_CLOCK_LEAD)) > $::tolerance} {
         error "top_clock_tree.tcl: $name leads the registers by\
             [format %.3f [expr {[dict get $slow registers] - [dict get $slow $name]}]] ns at the slow corner"
     }

@@ -244,27 +244,63 @@ proc mux_output {port} {
     error "top_clock_tree.tcl: the clock port $port reaches no multiplexer"
 }
 
-# the core clock multiplexer's output, and its load that leads to the partitions
+# the nets from a clock pin back to the core clock multiplexer's output, nearest the pin first
+proc nets_to_mux {iterm mux_net} {
+    set nets {}
+    set net [$iterm getNet]
+    while {$net ne $mux_net} {
+        lappend nets $net
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+            error "top_clock_tree.tcl: no buffered path from the core clock multiplexer to\
+                [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    lappend nets $mux_net
+    return $nets
+}
+
+# The registers' delay goes where their tree leaves the partitions' path, at the multiplexer's output or
+# at a root buffer that the tree builder put ahead of both trees.
 set block [ord::get_db_block]
 set mux_net [mux_output clk]
-set step [[$block findInst u_part0] findITerm clk]
-while {[$step getNet] ne $mux_net} {
-    set driver ""
-    foreach iterm [[$step getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
+set register_nets ""
+foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [[[$pin instance] cell] name]
+    if {![string match RM_* $cell] && $cell ne "sic_carrier"
+        && ![catch {nets_to_mux [sta::sta_to_db_pin $pin] $mux_net} nets]} {
+        set register_nets $nets
+        break
     }
-    if {$driver eq ""} {
-        error "top_clock_tree.tcl: no path from the clock multiplexer to u_part0/clk"
-    }
-    if {[[$driver getInst] findITerm A] eq "NULL"} {
-        error "top_clock_tree.tcl: [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])\
-            between the clock multiplexer and u_part0/clk"
-    }
-    set step [[$driver getInst] findITerm A]
 }
-set ::partition_root [$step getInst]
+if {$register_nets eq ""} {
+    error "top_clock_tree.tcl: no register of the top reaches the core clock multiplexer through buffers"
+}
+set partition_nets [nets_to_mux [[$block findInst u_part0] findITerm clk] $mux_net]
+set branch_net ""
+foreach net $partition_nets {
+    if {$net in $register_nets} {
+        set branch_net $net
+        break
+    }
+}
+set ::partition_root ""
+set index [lsearch -exact $partition_nets $branch_net]
+if {$index == 0} {
+    error "top_clock_tree.tcl: u_part0/clk shares its net with the top's registers"
+}
+foreach term [[lindex $partition_nets [expr {$index - 1}]] getITerms] {
+    if {[$term isOutputSignal]} {
+        set ::partition_root [$term getInst]
+    }
+}
+puts "top_clock_tree.tcl: registers branch off at [$branch_net getName], partitions behind [$::partition_root getName]"
 proc register_side {iterm} {
     return [expr {[$iterm getInst] ne $::partition_root}]
 }
@@ -315,7 +351,7 @@ for {set round 0} {$round < 32} {incr round} {
     # the registers
     set changed 0
     if {$late} {
-        incr changed [fitted_stage $mux_net register_side clk_register_delay_$stages registers $latest]
+        incr changed [fitted_stage $branch_net register_side clk_register_delay_$stages registers $latest]
         incr stages
     }
     if {!$changed} {

@@ -74,9 +74,9 @@ export PARTITION_SCAN_CHAINS = $(PROJECT_ROOT)/build/sic_carrier/reports/ihp-sg1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_muxes.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-# The tree builder balanced the partitions' insertion delay against the top's registers on its own, adding
-# 307 delay buffers and a clone of the core clock multiplexer in run T5, which top_clock_tree.tcl then
-# balances again. The builder is told to ignore the views' insertion delay, and the script alone balances.
+# With the partitions' insertion delay in their views the tree builder balanced them against the registers
+# on its own (307 delay buffers and a clone of the core clock multiplexer in run T5), which
+# top_clock_tree.tcl does again. The builder ignores that delay, and the macros have a branch of their own.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1

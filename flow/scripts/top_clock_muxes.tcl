@@ -21,4 +21,32 @@ foreach iterm [$test_clock getITerms] {
 if {$moved != 3} {
     error "top_clock_muxes.tcl: $moved multiplexers on test_clk, expected 3"
 }
+
+# The partitions and the scheduler's tables get a branch of their own behind one buffer at the core clock
+# multiplexer, so that the tree builder, which ignores the views' insertion delay here, builds the
+# registers' tree and the macros' tree apart, and top_clock_tree.tcl balances the two.
+set mux [$block findInst u_test_clocking/u_core_clock_mux/u_cell]
+set core_net [[$mux findITerm X] getNet]
+set macro_net [odb::dbNet_create $block core_clk_macros]
+$macro_net setSigType CLOCK
+set macro_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_macros]
+set moved 0
+foreach iterm [$core_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isBlock]} {
+        $iterm disconnect
+        $iterm connect $macro_net
+        incr moved
+    }
+}
+if {$moved != 8} {
+    error "top_clock_muxes.tcl: $moved macro clock pins on [$core_net getName], expected 8"
+}
+[$macro_buffer findITerm A] connect $core_net
+[$macro_buffer findITerm X] connect $macro_net
+lassign [$mux getLocation] x y
+$macro_buffer setLocation $x [expr {$y + [[$mux getMaster] getHeight]}]
+$macro_buffer setPlacementStatus PLACED
+puts "top_clock_muxes.tcl: $moved macro clock pins behind clkbuf_macros"
+global_connect
 detailed_placement

@@ -362,7 +362,11 @@ for {set round 0} {$round < 32} {incr round} {
     # the registers
     set changed 0
     if {$late} {
-        incr changed [fitted_stage $branch_net register_side clk_register_delay_$stages registers $latest]
+        if {[fitted_stage $branch_net register_side clk_register_delay_$stages registers $latest]} {
+            # the new stage now heads the registers' tree
+            set ::register_root [$block findInst clk_register_delay_$stages]
+            incr changed
+        }
         incr stages
     }
     if {!$changed} {

@@ -22,31 +22,41 @@ if {$moved != 3} {
     error "top_clock_muxes.tcl: $moved multiplexers on test_clk, expected 3"
 }
 
-# The partitions and the scheduler's tables get a branch of their own behind one buffer at the core clock
-# multiplexer, so that the tree builder, which ignores the views' insertion delay here, builds the
-# registers' tree and the macros' tree apart, and top_clock_tree.tcl balances the two.
+# The partitions and the scheduler's tables on one side and the top's registers on the other get a buffer
+# each at the core clock multiplexer, so that the tree builder, which ignores the views' insertion delay
+# here, builds the two trees apart from the multiplexer on, and top_clock_tree.tcl balances them.
 set mux [$block findInst u_test_clocking/u_core_clock_mux/u_cell]
 set core_net [[$mux findITerm X] getNet]
-set macro_net [odb::dbNet_create $block core_clk_macros]
-$macro_net setSigType CLOCK
-set macro_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_macros]
-set moved 0
-foreach iterm [$core_net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [$master isBlock]} {
-        $iterm disconnect
-        $iterm connect $macro_net
-        incr moved
-    }
-}
-if {$moved != 8} {
-    error "top_clock_muxes.tcl: $moved macro clock pins on [$core_net getName], expected 8"
-}
-[$macro_buffer findITerm A] connect $core_net
-[$macro_buffer findITerm X] connect $macro_net
 lassign [$mux getLocation] x y
-$macro_buffer setLocation $x [expr {$y + [[$mux getMaster] getHeight]}]
-$macro_buffer setPlacementStatus PLACED
-puts "top_clock_muxes.tcl: $moved macro clock pins behind clkbuf_macros"
+set height [[$mux getMaster] getHeight]
+set branches {}
+foreach side {macros registers} {
+    set net [odb::dbNet_create $block core_clk_$side]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_$side]
+    set y [expr {$y + $height}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set branches $side [list $net $buffer]
+}
+set moved {macros 0 registers 0}
+foreach iterm [$core_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    set side [expr {[[[$iterm getInst] getMaster] isBlock] ? "macros" : "registers"}]
+    $iterm disconnect
+    $iterm connect [lindex [dict get $branches $side] 0]
+    dict incr moved $side
+}
+if {[dict get $moved macros] != 8} {
+    error "top_clock_muxes.tcl: [dict get $moved macros] macro clock pins on [$core_net getName], expected 8"
+}
+dict for {side branch} $branches {
+    lassign $branch net buffer
+    [$buffer findITerm A] connect $core_net
+    [$buffer findITerm X] connect $net
+    puts "top_clock_muxes.tcl: [dict get $moved $side] clock pins behind clkbuf_$side"
+}
 global_connect
 detailed_placement

@@ -775,7 +775,7 @@ def expect(args):
 
 def flip(args):
     """A copy of a pattern file with one compared bit inverted: the first after the middle, or with --truncate
-    the first of all, and the copy ends there."""
+    the first of all, and the copy ends 32 vectors later."""
     pattern = read_pattern(args.pattern)
     start = 0 if args.truncate else len(pattern.vectors) // 2
     for number in list(range(start, len(pattern.vectors))) + list(range(start)):
@@ -785,7 +785,7 @@ def flip(args):
                 values[position] = 'H' if value == 'L' else 'L'
                 pattern.notes.append(f'vector {number}, {pattern.columns()[position]} inverted for the self-check')
                 if args.truncate:
-                    pattern.vectors = pattern.vectors[:number + 1]
+                    pattern.vectors = pattern.vectors[:number + 33]
                 pattern.write(args.output)
                 print(f'vector {number}, {pattern.columns()[position]}: expected {value} written as {values[position]}')
                 return
@@ -817,7 +817,7 @@ def main():
     fifth = commands.add_parser('flip')
     fifth.add_argument('pattern')
     fifth.add_argument('--output', required=True)
-    fifth.add_argument('--truncate', action='store_true', help='end the copy with the inverted vector')
+    fifth.add_argument('--truncate', action='store_true', help='end the copy 32 vectors after the inverted one')
     args = parser.parse_args()
     {'prepare': prepare, 'write': write, 'vectors': vectors, 'expect': expect, 'flip': flip}[args.command](args)
     return 0

@@ -112,7 +112,7 @@ replay() {
     local verdict
     verdict=$(cat "$folder.$name.verdict")
     rm -f "$folder.$name.verdict"
-    grep -h "^MISMATCH" "$folder/$name.log" 2> /dev/null | head -5 | sed "s/^/  $name: /"
+    { grep -h "^MISMATCH" "$folder/$name.log" 2> /dev/null || true; } | head -5 | sed "s/^/  $name: /"
     if [[ "$verdict" =~ mismatches\ 0$ ]]; then
       echo "replay $name: $verdict  PASS"
     else

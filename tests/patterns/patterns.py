@@ -310,9 +310,13 @@ def prepare(args):
         fail(f'{len(unscanned)} flops on no chain, such as ' + ', '.join(unscanned[:4]))
 
     unknown = unknown_members(design, chains, set(args.blackbox))
-    for chain in chains:
-        chain['unknown'] = [number in unknown for number in chain['numbers']]
-        chain['cells'] = [design.leaves[number][0] for number in chain['numbers']]
+    with open(os.path.join(args.build, 'masked.txt'), 'w') as handle:
+        for chain in chains:
+            chain['unknown'] = [number in unknown for number in chain['numbers']]
+            chain['cells'] = [design.leaves[number][0] for number in chain['numbers']]
+            for position, member in enumerate(chain['members']):
+                if chain['unknown'][position]:
+                    handle.write(f'chain {chain["chain"]} member {position} {member}\n')
 
     # the flow's chain order must name the same members in the same order
     if args.order:

@@ -8,4 +8,5 @@ CRDSA interference canceller
    interface
    datapath
    integration
+   production_test
    design_review

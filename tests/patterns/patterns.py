@@ -652,8 +652,8 @@ def vectors(args):
                         fail(f'{args.pattern}: vector {number}: {value} on output {pin}')
             handle.write(f'{word:024x}\n')
     timing = pattern.timing
-    # Verilator schedules a delay of zero after the clock and data events of the same time step, which lets
-    # a flop take its neighbour's new value, so every event must lie inside the cycle
+    # a clock edge after a delay of zero let a flop take its neighbour's new value in Verilator, so every
+    # event must lie inside the cycle
     times = [timing[key] for key in ('rise', 'fall', 'input', 'strobe')]
     if min(times) <= 0 or max(times) > timing['period'] or len(set(times)) < len(times):
         fail(f'{args.pattern}: event times {times} must be distinct and within (0, {timing["period"]:g}] ns')

@@ -68,7 +68,7 @@ build_model() {
   echo "building the simulation"
   local start
   start=$(date +%s)
-  # compiled without optimization, which builds several times faster and simulates about as fast here
+  # compiled without optimization, which keeps the build of the whole block near ten minutes
   verilator --binary --timing -j "$threads" --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     --timescale 1ns/1ps -DFUNCTIONAL --top-module pattern_replay_tb --Mdir "$folder/obj" -o replay \

@@ -529,8 +529,11 @@ which the patterns do not set. The mbist set must read the IDCODE above,
 The replay is checked on a bad input by ``make patterns-self-check``, which
 inverts the first compared bit of the chain set and must see exactly that
 bit reported as a mismatch. ``tests/patterns/run_patterns.sh --replay`` runs
-the written files on other netlists, such as a copy with a scan connection
-cut.
+the written files on other netlists. On a copy of the top netlist in which
+the scan input of one top flop of chain 5
+(``u_replica_scheduler/u_slot_state/stored_union[12]$_DFFE_PN0P_``) was tied
+to 0, the chain set failed with 1,814 mismatches, all on ``scan_out[5]``, the
+capture set with 2,198, and the mbist set passed.
 
 Not done
 --------

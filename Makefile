@@ -12,6 +12,7 @@ all: handoff
 -include flow/measure.mk
 -include flow/signoff.mk
 -include flow/views.mk
+-include tests/patterns/patterns.mk
 
 # function: model, vectors, bench, coverage and mutants
 model-test:

@@ -70,7 +70,7 @@ signoff:
 	wait $$partition_job || status=1; \
 	cat $(signoff_folder)/sic_carrier.log; \
 	test $$status -eq 0 || exit 1; \
-	for target in scan-sic_carrier scan-crdsa_sic clocks-sic_carrier measure check-views stage-times; do \
+	for target in scan-sic_carrier scan-crdsa_sic clocks-sic_carrier measure check-views patterns stage-times; do \
 		$(MAKE) --no-print-directory $$target || echo "$$target failed"; \
 	done > $(signoff_folder)/measure.log 2>&1 & measure_job=$$!; \
 	signoff run signoff/crdsa_sic.toml --record --out $(signoff_folder)/crdsa_sic -j $(SIGNOFF_CORES) || status=1; \

@@ -206,7 +206,11 @@ proc fitted_stage {net filter name group wanted} {
         set arrivals [lmap corner [dict keys $wanted] {format %.3f [dict get $balance $corner $group]}]
         puts "top_clock_tree.tcl: $name ($master) would put $group at [join $arrivals /] ns ([join [dict keys $wanted] /])"
         remove_stage $name
-        if {$error < $best_error - 0.001 && [dict get $balance slow $group] > [dict get $::balance slow $group] + 0.005} {
+        # the slow corner binds: a stage may not carry the group past its wanted arrival there
+        set within [expr {![dict exists $wanted slow]
+            || [dict get $balance slow $group] <= [dict get $wanted slow] + $::tolerance}]
+        if {$within && $error < $best_error - 0.001
+            && [dict get $balance slow $group] > [dict get $::balance slow $group] + 0.005} {
             set best $master
             set best_error $error
         }

@@ -16,6 +16,8 @@ module crdsa_sic_tb;
   localparam int CANCEL_LIMIT = 320;
   localparam int CANCEL_FLOOR = 2 * SLOT_WORDS;
   localparam int MBIST_LIMIT = 15000;
+  // March C- makes ten accesses at each of the 1,024 addresses of a frame-store macro, one a cycle
+  localparam int MBIST_FLOOR = 10 * 1024;
   localparam int CLEAR_CYCLES = 256;
   localparam int SETTLE_LIMIT = 60000;
 
@@ -770,6 +772,7 @@ module crdsa_sic_tb;
   bit rgn_release_watch = 0;
   int rgn_low_after_reset = 0;
   int ready_check_from = 0;
+  int release_edges = -1;
   bit smp_ready_excused = 0;
   int smp_low_history [4] = '{0, 0, 0, 0};
   bit smp_low_reported [4] = '{0, 0, 0, 0};
@@ -788,9 +791,23 @@ module crdsa_sic_tb;
       rgn_release_watch = !bist_after_reset;
       rgn_low_after_reset = 0;
       ready_check_from = cycle + 16;
+      release_edges = 0;
     end else begin
       reset_low_cycles = 0;
       reset_reported = 0;
+
+      // the synchronizer holds the core for two edges after rst_n rises, and smpN_ready is registered on the third
+      if (release_edges >= 0 && !test_mode) begin
+        release_edges++;
+        for (int c = 0; c < 4; c++) begin
+          if (release_edges <= 3 && smp_ready[c])
+            fail($sformatf("smp%0d_ready rose on edge %0d after rst_n rose, inside the synchronizer's two", c,
+                           release_edges - 1));
+          if (release_edges == 4 && !smp_ready[c])
+            fail($sformatf("smp%0d_ready still 0 three edges after rst_n rose", c));
+        end
+        if (release_edges == 4) release_edges = -1;
+      end
       if (rgn_release_watch) begin
         if (rgn_ready) begin
           if (rgn_low_after_reset < CLEAR_CYCLES)
@@ -1148,11 +1165,27 @@ module crdsa_sic_tb;
       end
   endtask
 
+  // every dispatched job ends once, as done or as dropped
+  task automatic check_job_counters(input string when);
+    logic [31:0] dispatched;
+    logic [31:0] done;
+    logic [31:0] dropped;
+    for (int c = 0; c < 4; c++) begin
+      read_register(counter_address(c, DISPATCHED), dispatched);
+      read_register(counter_address(c, JOB_DONE), done);
+      read_register(counter_address(c, JOB_DROP), dropped);
+      if (done[15:0] + dropped[15:0] != dispatched[15:0])
+        fail($sformatf("carrier %0d %s: JOB_DONE %0d and JOB_DROP %0d for %0d DISPATCHED", c, when, done[15:0],
+                       dropped[15:0], dispatched[15:0]));
+    end
+  endtask
+
   task automatic check_end_counters();
     for (int c = 0; c < 4; c++) begin
       expect_counter(c, SLOT_SENT, slots_sent[c]);
       expect_counter(c, SLOT_ABORT, slots_aborted[c]);
     end
+    check_job_counters("with the engines idle");
   endtask
 
   // workload: every carrier busy, bursts after their frame, output throttled
@@ -1220,6 +1253,7 @@ module crdsa_sic_tb;
 
   // memory bist under load
   int bist_request_cycle = 0;
+  int first_bist_cycles = -1;
   int bist_entry_cycle = -1;
   int smp_exit_cycle [4];
   int rgn_exit_cycle = -1;
@@ -1419,7 +1453,9 @@ module crdsa_sic_tb;
     for (int c = 0; c < 4; c++) expect_counter(c, DROP_STALE, 1);
     check_end_counters();
 
-    // a second test at idle, with another start request while it runs
+    // a test aborted in its drain, then a second test at idle with another start request while it runs
+    tap_instruction(IR_MBIST_CTRL);
+    abort_in_drain();
     tap_instruction(IR_MBIST_CTRL);
     bist_request();
     wait_bist_entry();
@@ -1480,6 +1516,43 @@ module crdsa_sic_tb;
     if (out[18:1] !== '0) fail($sformatf("memory BIST fail bits %05h", out[18:1]));
     if (cycles > MBIST_LIMIT) fail($sformatf("memory BIST took %0d cycles, limit %0d", cycles, MBIST_LIMIT));
     if (cycles == 0) fail("memory BIST reports 0 cycles");
+
+    // drain, idle cycle and March C- are the same in every test
+    if (out[0]) begin
+      if (cycles < MBIST_FLOOR)
+        fail($sformatf("memory BIST took %0d cycles, fewer than the %0d accesses of March C-", cycles, MBIST_FLOOR));
+      if (first_bist_cycles < 0) first_bist_cycles = cycles;
+      else if (cycles != first_bist_cycles)
+        fail($sformatf("memory BIST took %0d cycles, the run's first %0d", cycles, first_bist_cycles));
+    end
+  endtask
+
+  // a start request that trst_n cuts two core cycles later, while the partitions still drain
+  task automatic abort_in_drain();
+    logic [63:0] out;
+    int start;
+    bit entered;
+
+    bist_request();
+    #19.0;
+    trst_n = 1'b0;
+    note("trst_n asserted right after the start request");
+    #117.0;
+    trst_n = 1'b1;
+    u_tap.idle(3);
+
+    // the exit clears the slot-state table, which shows that the test was entered
+    entered = 0;
+    start = cycle;
+    while (cycle - start < 200 && !entered) begin
+      @(posedge clk);
+      if (!rgn_ready) entered = 1;
+    end
+    #1;
+    if (!entered) fail("rgn_ready stayed 1 after a start request cut by trst_n, so the test was never entered");
+    wait_ready_after_bist(3000);
+    expect_register(REG_MBIST_STATUS, 32'h0000_0001, 32'h0, "MBIST_STATUS after a test aborted in its drain");
+    expect_register(REG_STATUS, 32'h0000_0100, 32'h0, "STATUS after a test aborted in its drain");
   endtask
 
   // every field of the tap's MBIST_STATUS against the registers
@@ -2417,7 +2490,7 @@ module crdsa_sic_tb;
     hresetn = 1'b0;
     trst_n = 1'b0;
     test_clock_edges(4);
-    if (hreadyout || rgn_ready || cln_valid || smp_ready[0] || smp_ready[1] || smp_ready[2] || smp_ready[3])
+    if (hreadyout !== 1'b1 || rgn_ready || cln_valid || smp_ready[0] || smp_ready[1] || smp_ready[2] || smp_ready[3])
       fail($sformatf("in reset: hreadyout %0d rgn_ready %0d cln_valid %0d smp_ready %0d%0d%0d%0d", hreadyout, rgn_ready,
                      cln_valid, smp_ready[0], smp_ready[1], smp_ready[2], smp_ready[3]));
     rst_n = 1'b1;

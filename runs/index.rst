@@ -199,3 +199,14 @@ the stage did not produce the figure.
      - -
      - -
      - :doc:`c1_ci`
+   * - B3
+     - e18e130
+     - both
+     - bench, coverage and mutants; the partition with the bench's other runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`b3_mutants`

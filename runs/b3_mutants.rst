@@ -92,9 +92,9 @@ The partition's four survivors of the 30:
 
 At the top, 14.4 s of simulation ran the twelve runs; the draw set aside two
 mutants by rule (one in the burst receiver's malformed flag, one in a
-frame-store read enable), and a scheduler event register without reset,
-caught in T4 by a ``test_clocks`` run that failed on every mutant, now
-survives. The top's seven survivors:
+frame-store read enable). The scheduler's ``drop_stale`` without reset, which
+T4 counted as caught by ``test_clocks``, now survives; why that run failed in
+T4 was not traced. The top's seven survivors:
 
 - bit 1 of the TAP's BIST cycle count: every complete test takes 10,253
   cycles (the partitions' March C- sets the length, whatever the drain), the

@@ -225,4 +225,16 @@ the rules of this project. These findings came out of it.
      - One set of power figures, from the final run, with its corner and
        activity.
      - the README's targets table
+   * - P5
+     - A second ``smpN_sof`` of one carrier within the 16 cycles of that
+       carrier's first slot-state row clear moves the clear to the new row
+       part-way, so the new frame's row keeps stale bits in the entries that
+       were cleared before the move. It needs a frame of fewer than 16
+       samples, which the interface does not allow, and was found while
+       writing a test for a surviving mutant.
+     - minor
+     - Open. The RTL is frozen, and the case lies outside the interface's
+       frame length, so it is listed and not changed.
+     - none: a test of it would fail on the RTL; the mutant of the clear's
+       end test survives (``signoff/pending``)
 

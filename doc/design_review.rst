@@ -227,14 +227,14 @@ the rules of this project. These findings came out of it.
      - the README's targets table
    * - P5
      - A second ``smpN_sof`` of one carrier within the 16 cycles of that
-       carrier's first slot-state row clear moves the clear to the new row
-       part-way, so the new frame's row keeps stale bits in the entries that
-       were cleared before the move. It needs a frame of fewer than 16
-       samples, which the interface does not allow, and was found while
-       writing a test for a surviving mutant.
-     - minor
-     - Open. The RTL is frozen, and the case lies outside the interface's
-       frame length, so it is listed and not changed.
-     - none: a test of it would fail on the RTL; the mutant of the clear's
-       end test survives (``signoff/pending``)
-
+       carrier's first slot-state row clear, which the interface allows (a
+       ``sof`` in mid-frame restarts the frame), moves the clear to the new
+       row part-way, so the new frame's row keeps stale bits in the entries
+       cleared before the move. Found while writing a test for a surviving
+       mutant.
+     - serious
+     - Open. A new clear of the carrier whose row is being cleared must
+       restart the row index at 0. This is an RTL change after freeze and
+       takes the top through the flow again, so it is left to the next pass.
+     - none yet: a test of it fails on the present RTL; the mutant of the
+       clear's end test survives (``signoff/pending``)

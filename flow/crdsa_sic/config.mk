@@ -97,13 +97,10 @@ export SKIP_LAST_GASP = 1
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_partition_antennas.tcl
-# Global routing ordered nets by their slack while removing overflow, and on run T5 stopped there with
-# ORD-2018 (a pin that is no instance or block terminal); the nets are routed in the router's own order.
+# Global routing ordered nets by their slack while removing overflow, and in run T5 stopped there with
+# ORD-2018, on a stale reference pin of the constraints read twice; the nets are routed in the router's
+# own order.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 0
-# The repair on global-route parasitics then stopped with the same error, though it runs on the stage's
-# database loaded alone. The stage after detailed routing repairs setup, slew, capacitance and hold on
-# extracted parasitics, so the global-route repair is left out.
-export SKIP_INCREMENTAL_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_repair.tcl
 # the flow drops its own margins before routing, so the repair after routing has its own
 export ECO_HOLD_MARGIN = 0.05

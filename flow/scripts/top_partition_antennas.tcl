@@ -43,9 +43,18 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-# constraints again from the source, for the tester's hold on the functional ports
-set ::clock_tree_built 1
-source $::env(TOP_SDC)
+# The clock tree stage now writes the constraints with the tester's hold on the functional ports, and
+# reading the SDC again over them left a stale reference pin that stopped timing (ORD-2018, run T5), so
+# they are only checked here.
+set written [file join $::env(RESULTS_DIR) grt_constraints_check.sdc]
+write_sdc $written
+set handle [open $written]
+set tester [regexp -all -line {^set_input_delay .*-clock \[get_clocks \{test_clk\}\].*-add_delay} [read $handle]]
+close $handle
+if {$tester < 100} {
+    error "top_partition_antennas.tcl: $tester test-clock input delays with -add_delay in the loaded constraints"
+}
+puts "top_partition_antennas.tcl: $tester test-clock input delays on functional ports"
 set_propagated_clock [all_clocks]
 
 # routing reserves as set now, since the floorplan's session stored those of its own time

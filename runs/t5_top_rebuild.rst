@@ -1,0 +1,85 @@
+Top laid out again after the AHB reset change (T5)
+==================================================
+
+Run T5 took the top from synthesis to GDS again after the one RTL change made
+after freeze (``hreadyout`` 1 in reset, commit 2b10ef4). The partition's
+inputs have not changed since run R5, so the top was built on R5's views. The
+layout was built in the working tree at the commits named below, each a clean
+commit, and the sign-off runs were made from a fresh clone.
+
+Placement
+---------
+
+With three cells more in the netlist, global placement spread the top's logic
+over the spine where run T4 had gathered it by the scheduler's tables: the
+placed wire length (half-perimeter, after the scan stitch) went from 2.16 m
+to 3.92 m, and repair after placement added 670 buffers against 39. Placing
+without the routability mode, which in both runs had fallen back to its least
+congested snapshot without reaching its target, spread the logic as far
+(3.90 m), so the spread was not caused by that mode. The inputs were the same
+but for the three cells: pins, macros, views and settings were compared
+between the runs. The mode stays off, since it only added about 10% of
+inflation, and global routing judged the congestion (no overflow, below).
+
+Clock tree
+----------
+
+The spread placement exposed three faults in the clock tree stage, each fixed
+at its cause:
+
+1. With the partitions' insertion delay in their timing views, the tree
+   builder balanced them against the registers by itself. On T4's placement it
+   had added 2 delay buffers; here it added 307 and cloned the core clock
+   multiplexer, which stopped ``top_clock_tree.tcl``. A trial on the same
+   placed database with ``-no_insertion_delay`` added neither. The builder now
+   ignores the views' insertion delay, and the script alone balances.
+2. Ignoring it, the builder mixed partitions, tables and registers in one tree
+   of 2,639 sinks, so a delay for the registers dragged a partition with it.
+   The macros and the registers now each get a buffer at the multiplexer
+   before the tree is built (``top_clock_muxes.tcl``), and the two trees start
+   together: registers 3.92 ns, partitions 3.72 to 4.16 ns at the slow corner.
+3. The balance counted each partition's latest register (the view's
+   ``max_clock_tree_path``, 1.966 ns slow, 0.882 ns fast) where its mean is
+   1.443 and 0.628 ns, and it was fitted at the slow corner only. It now reads
+   the mean from the partition's clock report and fits both corners, with the
+   slow corner binding, and it compares the AHB and TAP trees with the core
+   registers under the test clock, the only clock that runs all three at once.
+
+The balance after the stage, in ns (``clock_balance.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers
+     - Partitions
+     - ``hclk`` (test clock)
+     - ``tck`` (test clock)
+     - Tables
+   * - slow
+     - 4.303
+     - 4.324 to 4.351
+     - 4.373
+     - 4.377
+     - 3.220, 3.225 (1.08 ns ahead)
+   * - fast
+     - 2.188
+     - 2.056 to 2.114
+     - 1.916
+     - 2.011
+     - 1.552, 1.557
+
+At the fast corner the delay cells that carry the AHB and TAP trees scale
+less than the trees they are balanced against, so the AHB tree stays
+0.27 ns and the TAP tree 0.18 ns early; the stage reports it and flat timing judges the result.
+
+Routing
+-------
+
+Global routing first stopped with ``ORD-2018`` on a stale reference pin of an
+input delay, because the hook before it read the SDC a second time over the
+constraints that the clock tree stage had written. That stage now writes the
+tester's hold on the functional ports itself (445 input delays), so the hook
+checks for them and reads nothing again. Global routing had no overflow
+(Metal2 38%, Metal3 30%), and the repair on its parasitics ended at +0.237 ns
+of setup (0.3 ns margin) and +0.103 ns of hold with 7 hold buffers.

@@ -70,8 +70,9 @@ The balance after the stage, in ns (``clock_balance.txt``):
      - 1.552, 1.557
 
 At the fast corner the delay cells that carry the AHB and TAP trees scale
-less than the trees they are balanced against, so the AHB tree stays
-0.27 ns and the TAP tree 0.18 ns early; the stage reports it and flat timing judges the result.
+less than the trees they are balanced against, so the AHB tree stays 0.27 ns
+and the TAP tree 0.18 ns early. The stage reports it and flat timing judges
+the result.
 
 Routing
 -------
@@ -83,3 +84,58 @@ tester's hold on the functional ports itself (445 input delays), so the hook
 checks for them and reads nothing again. Global routing had no overflow
 (Metal2 38%, Metal3 30%), and the repair on its parasitics ended at +0.237 ns
 of setup (0.3 ns margin) and +0.103 ns of hold with 7 hold buffers.
+
+Detailed routing ended with no violation. On extracted parasitics the repair
+stage after routing found::
+
+    top_route_repair.tcl: worst hold slack -0.328 ns, worst setup slack 0.245 ns after routing
+    [INFO RSZ-0038] Inserted 13 buffers in 35 nets.
+    top_route_repair.tcl: 22464 nets routed again
+
+Its hold repair reached +0.051 ns before the nets were routed again. The
+reroute ended with no violation, and the antenna repair with one net over its
+ratio in the flow's own check. The flow's final report gives +0.27 ns of
+setup, 8 hold endpoints below zero, 5 drivers over the fanout limit of 8 (the
+worst 14) and one over its capacitance limit (0.31 pF against 0.30 pF).
+
+Flat timing
+-----------
+
+``make measure-flat_timing`` on T5 fails in every session it has finished, by
+more than on T4. The mean clock arrival of each group, which the script now
+prints, shows why: after routing, the top's registers arrive 0.5 to 0.7 ns
+before the partitions' at the slow corner and 0.2 to 0.26 ns before them at
+the fast one, where the balance on placement parasitics had them within
+0.1 ns. The register tree of 2,633 sinks is routed on shorter, lower-resistance
+wires than the placement estimate assumes, and the partitions' branch, whose
+wires cross the die, is not. Port paths count from the mean over every
+register, so the top's own registers capture early against their budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - T4
+     - T5
+     - Mean arrival, top core against partitions
+   * - func, slow
+     - +0.042 ns
+     - -0.475 ns
+     - 3.777 against 4.282 to 4.490 ns
+   * - func, fast
+     - -0.010 ns
+     - -0.065 ns
+     - 1.725 against 1.933 to 1.989 ns
+   * - shift, slow
+     - +0.017 ns
+     - -0.107 ns
+     - 4.247 against 4.751 to 4.959 ns
+   * - shift, fast
+     - -0.025 ns
+     - -0.064 ns
+     - 1.931 against 2.139 to 2.195 ns
+
+The fix lies in the balance, not in the ports: it must be made on parasitics
+that the routed tree keeps, either by setting the clock wires' resistance and
+capacitance to the layers they are routed on before the balance, or by
+balancing again after global routing. Neither was run in this session.

@@ -106,9 +106,10 @@ more than on T4. The mean clock arrival of each group, which the script now
 prints, shows why: after routing, the top's registers arrive 0.5 to 0.7 ns
 before the partitions' at the slow corner and 0.2 to 0.26 ns before them at
 the fast one, where the balance on placement parasitics had them within
-0.1 ns. The register tree of 2,633 sinks is routed on shorter, lower-resistance
-wires than the placement estimate assumes, and the partitions' branch, whose
-wires cross the die, is not. Port paths count from the mean over every
+0.1 ns. The likely cause, not yet measured stage by stage, is that the
+placement estimate of the clock wires' resistance and capacitance differs
+from the routed tree's by more on the register tree of 2,633 sinks than on
+the partitions' branch. Port paths count from the mean over every
 register, so the top's own registers capture early against their budgets.
 
 .. list-table::

@@ -140,3 +140,24 @@ The fix lies in the balance, not in the ports: it must be made on parasitics
 that the routed tree keeps, either by setting the clock wires' resistance and
 capacitance to the layers they are routed on before the balance, or by
 balancing again after global routing. Neither was run in this session.
+
+Measurements
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T4
+     - T5
+   * - hold buffers (``make measure-hold_buffers``)
+     - 345 delay cells, 1.44% of cell area
+     - 144 delay cells, 2,344 um2 of 406,818 um2 (0.58%)
+   * - scan shift of the routed top (``make scan-crdsa_sic``)
+     - 16 of 16 chains, 1,187 to 1,188 flops
+     - 16 of 16 chains, 1,186 to 1,188 flops (0.17%), SCAN PASS
+   * - view check (``make check-views``)
+     - not run
+     - top passes (pins, outline with the notch, supply taps, 3,630 arcs
+       judged); the partition's falling-edge ``scan_out`` arcs in func and
+       mbist are undecided, so the check fails

@@ -14,3 +14,11 @@ ended well before it, both early runs giving SIGNOFF PARTIAL with every judged
 item passed. An earlier clone at 86fc3e3 took 23 min 33 s under similar load,
 and the function half alone took 14 min 43 s at 6 cores on a less loaded
 machine.
+
+Run C3 ran ``.ci/run`` in a fresh clone at commit 7eb5ad5 with an empty
+``HOME`` and ``FLOW_CORES=3 SIGNOFF_CORES=3``, while the top's routing and the
+partition's sign-off run shared the machine. Both halves of ``make test``
+exited 0 in 60 min 59 s: bench 18 of 18, coverage passed, and mutants open at
+23 of 30 at the top as listed in ``signoff/pending``. The time says nothing of
+an unloaded machine at the default of 8 cores a half.
+

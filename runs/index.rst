@@ -210,3 +210,29 @@ the stage did not produce the figure.
      - -
      - -
      - :doc:`b3_mutants`
+   * - T5
+     - 7eb5ad5
+     - crdsa_sic
+     - GDS after the AHB reset change, clock tree balanced on the partitions'
+       mean at both corners; sign-off in two parts from a fresh clone
+     - +0.27 (flow)
+     - 0
+     - 8 endpoints below 0 (flow)
+     - 0
+     - 0 (router)
+     - 406,818
+     - :doc:`t5_top_rebuild`
+   * - C3
+     - 7eb5ad5
+     - both
+     - ``.ci/run`` on a clean clone, empty HOME, 3 cores for each half:
+       passes (61 minutes, with a top flow and a sign-off run sharing the
+       machine)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`c1_ci`
+

@@ -235,4 +235,15 @@ the stage did not produce the figure.
      - -
      - -
      - :doc:`c1_ci`
+   * - R6
+     - ab84342
+     - sic_carrier
+     - whole sign-off from a fresh clone on the R5 layout: SIGNOFF PASS
+     - +0.096
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 560,033
+     - :doc:`r6_partition_signoff`
 

@@ -1,6 +1,6 @@
 name,figure,value
 sic_carrier,bench_cancel_cycles,305
-sic_carrier,bench_cycles,44071
+sic_carrier,bench_cycles,44273
 sic_carrier,bench_load_end_ns,413803
 sic_carrier,bench_load_start_ns,80574.8
 sic_carrier,cell_area_um2,560033
@@ -11,7 +11,7 @@ sic_carrier,exceptions,5
 sic_carrier,hold_slack_ns,0.078876
 sic_carrier,max_delays_ns,9.52
 sic_carrier,period_ns,9.52
-sic_carrier,power_mw,28.8709
+sic_carrier,power_mw,28.8477
 sic_carrier,setup_slack_ns,0.0961
 sic_carrier,synth_cells,33462
 sic_carrier,timed_endpoints,51559

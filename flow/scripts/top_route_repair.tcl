@@ -57,7 +57,12 @@ foreach net [$block getNets] {
 }
 puts "top_route_repair.tcl: $count nets routed again"
 detailed_route {*}$::all_args
-if {[check_antennas]} {
+
+# One round of antenna repair after the reroute left one net at a ratio of 227 against 200 in run T5, so
+# the repair runs until the check is clean, as the flow's own routing stage does.
+set rounds 0
+while {[check_antennas] && $rounds < 5} {
     repair_antennas
     detailed_route {*}$::all_args
+    incr rounds
 }

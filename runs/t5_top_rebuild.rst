@@ -161,3 +161,69 @@ Measurements
      - top passes (pins, outline with the notch, supply taps, 3,630 arcs
        judged); the partition's falling-edge ``scan_out`` arcs in func and
        mbist are undecided, so the check fails
+
+Sign-off
+--------
+
+The sign-off of T5 was run from a fresh clone of commit c38efbe in two parts,
+so that the rest could finish while the DRC decks ran: ``--only`` every check
+but ``drc`` (6 cores), and ``--only drc`` (4 cores, four times each tool's
+time-out). Neither is a whole recorded run. The first part ended::
+
+    FAIL  crossings    17 of 18 items passed       (only the stale pending row)
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 1 nets break an antenna rule: u_clean_merge/head_data[69] on Metal2 (ratio 227.01, at most 200.00)
+    FAIL  routing      6 of 7 items passed         (only the stale pending row)
+    OPEN  electrical   28 of 37 items passed
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout11830/X 342.3 fF (at most 300)
+            fail port_buffers: 15 ports meet logic with no buffer or pad between: scan_out[10], scan_out[11], ...
+    FAIL  slack        76 of 78 items passed
+            fail setup/func/slow_1p08V_125C: -0.056798 ns (at least 0), cln_ready to u_clean_merge/spare_data[22]$_DFFE_PN0P_/D
+    PASS  lvs          11 of 11 items passed
+    PASS  ir           2 of 2 items passed
+
+Every other check that had finished passed: lock, design, size, structure,
+equiv, placement, bench, grid, coverage, power, macros, parasitics, corners,
+gatesim, rtl, constrained, clocks, exceptions and sdc.
+
+The 15 ``scan_out`` ports are driven straight by the last flop of their
+chain: the stitch after placement joins the chain ends to the ports after
+the flow has buffered them, and on T4 the tails lay over 1 mm from their
+ports and got repair buffers, which on T5, at 230 to 700 um, they did not.
+The antenna net is the one that the flow's own check found after the
+post-route stage, whose single round of antenna repair left it; the stage now
+repairs until the check is clean (not yet run).
+
+Closure by class
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - T4
+     - T5
+   * - mutants caught, top / partition (bars 26 of 30 / 85%)
+     - 23 / 23 of 30
+     - 23 / 26 of 30 (run B3, R6)
+   * - routing: minimum-area misses
+     - 9,871
+     - 0
+   * - electrical: failed items (pins)
+     - 21 (4)
+     - 9 (1 pin, and the ``scan_out`` port buffers)
+   * - crossings: unlisted
+     - 1
+     - 0
+   * - DRC markers of the top
+     - not finished
+     - see below
+   * - antenna nets
+     - 0
+     - 1
+   * - setup and hold items below zero
+     - 0
+     - 2 (one endpoint, func and mbist)
+   * - flat timing, worst session
+     - -0.025 ns
+     - -0.475 ns

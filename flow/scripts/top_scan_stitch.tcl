@@ -305,6 +305,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         puts $report "  [$inst getName]"
         set end_flops 1
     }
+    # The flow buffered the ports before the chains were stitched, so each scan output gets its port buffer
+    # here, next to its pin: a chain end within a millimetre of the pin otherwise drives it straight.
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block scan_out_$chain]
+    [$buffer findITerm X] connect $net
+    lassign [lindex $outputs $chain] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     [$block findBTerm scan_out\[$chain\]] connect $net
     puts $report "  scan_out\[$chain\]"
     set total [expr {[llength [dict get $partition_chains $inner]] + $end_flops + $length}]

@@ -156,6 +156,14 @@ Measurements
    * - scan shift of the routed top (``make scan-crdsa_sic``)
      - 16 of 16 chains, 1,187 to 1,188 flops
      - 16 of 16 chains, 1,186 to 1,188 flops (0.17%), SCAN PASS
+   * - production test patterns (``make patterns``), replay on the whole
+       block's final netlists
+     - 58,060, 67,272 and 69 bits, no mismatch
+     - chain 58,060, capture 67,296, BIST 69 bits compared, no mismatch,
+       PATTERNS PASS (2,004 s)
+   * - flat IR drop (``make measure-ir_flat``)
+     - 0.99% VDD, 0.98% VSS
+     - 0.63% VDD, 0.68% VSS
    * - view check (``make check-views``)
      - not run
      - top passes (pins, outline with the notch, supply taps, 3,630 arcs

@@ -198,7 +198,13 @@ The 15 ``scan_out`` ports are driven straight by the last flop of their
 chain: the stitch after placement joins the chain ends to the ports after
 the flow has buffered them, and on T4 the tails lay over 1 mm from their
 ports and got repair buffers, which on T5, at 230 to 700 um, they did not.
-The antenna net is the one that the flow's own check found after the
+The setup miss is an input-port path that ends in a weak gate on a long net:
+``u_clean_merge/_6518_`` (``sg13g2_a21oi_1``) drives 108 fF with a slew of
+1.39 ns into ``spare_data[22]``, after a hold delay cell (0.76 ns) that the
+test clock's port hold on ``cln_ready`` called for. The post-route stage
+repairs on the database as first routed and then routes every net again, and
+nothing judges the rerouted nets before the database is written, so this net
+came out longer than the repair saw it. The antenna net is the one that the flow's own check found after the
 post-route stage, whose single round of antenna repair left it; the stage now
 repairs until the check is clean (not yet run).
 

@@ -230,8 +230,8 @@ Closure by class
      - 1
      - 0
    * - DRC markers of the top
-     - not finished
-     - see below
+     - not finished (extra deck with the metal area rules: 19,422 markers)
+     - not finished (the same deck and two more: 0 markers)
    * - antenna nets
      - 0
      - 1
@@ -241,3 +241,10 @@ Closure by class
    * - flat timing, worst session
      - -0.025 ns
      - -0.475 ns
+
+The DRC part (``--only drc -j 4``, started at 00:52) had finished three of
+the kit's extra decks when this record was written, each without a marker,
+among them the one that holds the metal minimum-area rules (``M2.d``,
+``M3.d``, ``M4.d``), where T4's GDS had 19,422 markers (17,147 on Metal2).
+The main decks (front and back end), the well deck and three extra decks
+were still running, so the top's DRC is not judged on T5.

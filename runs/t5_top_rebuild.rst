@@ -231,7 +231,7 @@ Closure by class
      - 0
    * - DRC markers of the top
      - not finished (extra deck with the metal area rules: 19,422 markers)
-     - not finished (five decks of nine, the front end among them: 0 markers)
+     - not finished (seven decks of nine, both main decks among them: 0 markers)
    * - antenna nets
      - 0
      - 1
@@ -242,9 +242,10 @@ Closure by class
      - -0.025 ns
      - -0.475 ns
 
-The DRC part (``--only drc -j 4``, started at 00:52) had finished five of the
-kit's decks at 02:37, each without a marker: the main front-end deck and four
-extra decks, among them the one that holds the metal minimum-area rules
-(``M2.d``, ``M3.d``, ``M4.d``), where T4's GDS had 19,422 markers (17,147 on
-Metal2). The main back-end deck, the well deck and two extra decks were still
-running, so the top's DRC is not judged on T5.
+The DRC part (``--only drc -j 4``, started at 00:52) had finished seven of
+the kit's nine decks at 02:52, each without a marker: the main front-end and
+back-end decks, the well deck and four extra decks, among them the one that
+holds the metal minimum-area rules (``M2.d``, ``M3.d``, ``M4.d``), where T4's
+GDS had 19,422 markers (17,147 on Metal2). Two extra decks were still running
+when the session ended, so the check has no verdict and the top's DRC is not
+judged on T5.

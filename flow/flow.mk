@@ -50,9 +50,12 @@ image-sic_carrier:
 # view keeps its own corner's delays
 PARTITION_STAGE ?= 3_place
 abstract-sic_carrier:
-	$(call flow_make,sic_carrier) do-generate_abstract ABSTRACT_SOURCE=$(PARTITION_STAGE) CORNERS=fast
-	$(call flow_make,sic_carrier) do-generate_abstract ABSTRACT_SOURCE=$(PARTITION_STAGE) CORNERS=typ
-	$(call flow_make,sic_carrier) do-generate_abstract ABSTRACT_SOURCE=$(PARTITION_STAGE) CORNERS=slow
+	$(call flow_make,sic_carrier) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
+		ABSTRACT_SOURCE=$(PARTITION_STAGE) CORNERS=fast
+	$(call flow_make,sic_carrier) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_typ \
+		ABSTRACT_SOURCE=$(PARTITION_STAGE) CORNERS=typ
+	$(call flow_make,sic_carrier) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow \
+		ABSTRACT_SOURCE=$(PARTITION_STAGE) CORNERS=slow
 
 # the hand-off views, from the routed partition, and its clock report, by whose insertion delays the top
 # balances its tree

@@ -23,9 +23,12 @@ top_notch = $(shell $(PYTHON) flow/scripts/top_outline.py notch $(partition_resu
 	$(shell sed -n 's/^export PARTITION_CHANNEL = //p' flow/crdsa_sic/config.mk) $(shell sed -n 's/^export TOP_SPINE = //p' flow/crdsa_sic/config.mk))
 views-crdsa_sic:
 	$(MAKE) --no-print-directory final-crdsa_sic
-	$(call flow_make,crdsa_sic) do-generate_abstract CORNERS=fast
-	$(call flow_make,crdsa_sic) do-generate_abstract CORNERS=typ
-	$(call flow_make,crdsa_sic) do-generate_abstract CORNERS=slow
+	$(call flow_make,crdsa_sic) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
+		CORNERS=fast
+	$(call flow_make,crdsa_sic) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_typ \
+		CORNERS=typ
+	$(call flow_make,crdsa_sic) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow \
+		CORNERS=slow
 	$(PYTHON) flow/scripts/lef_notch.py $(top_results)/crdsa_sic.lef $(top_notch)
 
 # GDS, LEF, Liberty by corner, netlist, SPEF and the flow's SDC of both levels

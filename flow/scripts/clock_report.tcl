@@ -60,11 +60,17 @@ proc clock_summary {} {
         }
     }
 
-    # The clock port's arrival is the driving cell's delay into the clock net. In the top the tree above the
-    # partition drives that net instead, so the top counts the registers' insertion delay from this arrival.
-    dict for {corner arrivals} [clock_sink_arrivals [list [sta::get_port_pin [get_ports clk]]]] {
-        set value [expr {[lindex [dict values $arrivals] 0] * 1e9}]
-        dict set summary clock_pin $corner [list 1 $value $value $value]
+    # The clock port's driving cell adds its delay ahead of the first loads, and in the top the tree above the
+    # partition takes its place, so the insertion delay counts from the loads on the port's net. Read at the
+    # port pin itself, the arrival was 0 while the loads saw the driver's 0.12 ns at the slow corner.
+    set port_net [[[ord::get_db_block] findBTerm clk] getNet]
+    set first_loads [lmap iterm [$port_net getITerms] {
+        expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
+    dict for {corner arrivals} [clock_sink_arrivals [get_pins $first_loads]] {
+        set values [lmap value [dict values $arrivals] {expr {$value * 1e9}}]
+        set value [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        dict set summary clock_pin $corner [list [llength $values] [tcl::mathfunc::min {*}$values] $value \
+            [tcl::mathfunc::max {*}$values]]
     }
     if {![dict exists $summary clock_pin]} {
         error "clock_report.tcl: no clock arrival at the clock port"
@@ -106,10 +112,13 @@ if {[info exists ::env(CLOCK_REPORT_STAGE)] && ![info exists ::clock_report_sour
     load_design $stage.odb $stage.sdc
     set_propagated_clock [all_clocks]
 
-    # extracted wires once routed, else the placement's estimate
-    if {[string match {[56]_*} $stage]} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $::env(RCX_RULES)
+    # Once routed, the flow's own SPEF. Extracted in this session with both corners loaded, the registers'
+    # insertion came out at 1.443 ns at the slow corner where the SPEF gives 1.906 and sign-off's extraction
+    # 1.957 (partition run R5), and the top balanced on the low figure.
+    if {$stage eq "6_final"} {
+        read_spef $::env(RESULTS_DIR)/6_final.spef
+    } elseif {[string match {5_*} $stage]} {
+        error "clock_report.tcl: no SPEF of $stage; report 6_final or a placed stage"
     } else {
         estimate_parasitics -placement
     }

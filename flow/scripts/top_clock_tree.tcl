@@ -7,6 +7,12 @@ repair_clock_nets -max_wire_length 500
 # port budgets now count from the built tree
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
+
+# The platform's clock wire (2.5 ohm/um) put the top's registers 1.39 ns after the partitions' clock pins at
+# the slow corner where the routed tree of run T5 gave 1.24, and the router takes long clock nets up to
+# Metal4 and Metal5. Metal4's resistance and capacitance gave 1.26 ns on the same tree (0.59 against 0.57
+# at the fast corner), so the balance estimates clock wires on Metal4.
+set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 
 # A partition's registers see its clock pin's arrival plus their mean insertion delay from that pin, which the

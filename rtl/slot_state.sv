@@ -177,6 +177,11 @@ module slot_state (
         row_active <= 1'b1;
         row_carrier <= row_next;
       end
+
+      // a frame start of the carrier being cleared restarts its row, which has just changed
+      if (row_active && row_clear[row_carrier]) begin
+        row_index <= '0;
+      end
     end
   end
 

@@ -2400,6 +2400,48 @@ module crdsa_sic_tb;
     for (int c = 0; c < 4; c++) check_once(records[c]);
   endtask
 
+  // A frame start in mid-clear. Every carrier starts number 4c+1 and then restarts with its played number while
+  // the row of the first start is being cleared, so the restarted row must be cleared whole. The carriers' clears
+  // run one after the other, each restarted after two entries, so carrier c restarts 20c + 4 cycles after its
+  // first start.
+  task automatic restart_round(input int index, input int numbers [4]);
+    int records [4];
+    for (int c = 0; c < 4; c++) begin
+      fork
+        automatic int carrier = c;
+        begin
+          int r;
+          @(posedge clk);
+          #1;
+          for (int n = 0; n < 20 * carrier + 3; n++) begin
+            smp_valid[carrier] = 1'b1;
+            smp_data[carrier] = samples[((carrier * frames_per_carrier) + index) * FRAME_SAMPLES + n];
+            smp_sof[carrier] = n == 0;
+            smp_frame[carrier] = 4'(numbers[carrier] - 2);
+            do @(posedge clk); while (!smp_ready[carrier]);
+            #1;
+          end
+          smp_valid[carrier] = 1'b0;
+          smp_sof[carrier] = 1'b0;
+          play_frame(carrier, index, numbers[carrier], 0, 1, 1, r);
+        end
+      join_none
+    end
+    wait_engines(completed_total[0] + 1);
+    for (int c = 0; c < 4; c++) records[c] = engine_record[c];
+
+    for (int c = 0; c < 4; c++) begin
+      send_frame_bursts(c, records[c], 0);
+      wait_settled(records[c], 20000);
+    end
+    wait_cycles(1000);
+    for (int c = 0; c < 4; c++) begin
+      check_once(records[c]);
+      reuse_counters(c);
+    end
+    check_end_counters();
+  endtask
+
   task automatic test_frame_reuse();
     int index;
     int numbers [4];
@@ -2435,6 +2477,7 @@ module crdsa_sic_tb;
       reuse_counters(c);
     end
     check_end_counters();
+    restart_round(index, numbers);
 
     // the table holds nothing from before a core reset
     #2.3;

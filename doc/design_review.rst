@@ -233,8 +233,11 @@ the rules of this project. These findings came out of it.
        cleared before the move. Found while writing a test for a surviving
        mutant.
      - serious
-     - Open. A new clear of the carrier whose row is being cleared must
-       restart the row index at 0. This is an RTL change after freeze and
-       takes the top through the flow again, so it is left to the next pass.
-     - none yet: a test of it fails on the present RTL; the mutant of the
-       clear's end test survives (``signoff/pending``)
+     - Fixed. A frame start of the carrier whose row is being cleared
+       restarts the clear at the first entry of the new row, so all 16 of
+       its entries are cleared. This is an RTL change after freeze, recorded
+       in the README.
+     - bench run ``frame_reuse``: each carrier starts another frame and,
+       two entries into that frame's row clear, restarts with the number
+       played in the round before, and no burst of the restarted frame is
+       dropped as a repeat (the run fails on the RTL before the fix)

@@ -27,11 +27,11 @@ route-sic_carrier:
 final-sic_carrier:
 	$(call flow_make,sic_carrier) finish
 
-# insertion delay and skew of registers and frame stores at each corner, on the database of CLOCK_STAGE
+# insertion delay and skew of registers and frame stores at the three corners, on the database of CLOCK_STAGE
 CLOCK_STAGE ?= 6_final
 clocks-sic_carrier:
 	$(call flow_make,sic_carrier) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE) \
-		CLOCK_REPORT_STAGE=$(CLOCK_STAGE)
+		CLOCK_REPORT_STAGE=$(CLOCK_STAGE) CORNERS="slow typ fast"
 
 check-sic_carrier:
 	$(call flow_make,sic_carrier) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed

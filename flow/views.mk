@@ -4,10 +4,11 @@
 # may name other folders that hold a level's LEF and its Liberty at every corner, such as build/handoff.
 VIEWS_PARTITION ?= build/sic_carrier/results/ihp-sg13g2/sic_carrier/base
 VIEWS_TOP ?= build/crdsa_sic/results/ihp-sg13g2/crdsa_sic/base
+PARTITION_CLOCK_REPORT ?= build/sic_carrier/reports/ihp-sg13g2/sic_carrier/base/clock_6_final.txt
 
 check-views:
 	status=0; \
-	$(PYTHON) flow/scripts/check_views.py sic_carrier $(VIEWS_PARTITION) || status=1; \
+	$(PYTHON) flow/scripts/check_views.py sic_carrier $(VIEWS_PARTITION) --clock-report $(PARTITION_CLOCK_REPORT) || status=1; \
 	$(PYTHON) flow/scripts/check_views.py crdsa_sic $(VIEWS_TOP) --partition-lef $(VIEWS_PARTITION)/sic_carrier.lef || status=1; \
 	exit $$status
 

@@ -478,7 +478,26 @@ def check_supply(check, macro, layer, taps):
     check.verdict("supply", problems, f"{layer} pins" + (f", {count} taps" if count else ""))
 
 
-def insertion(view, clock_pin):
+# mean register insertion from the clock pin {corner: ns}, from the level's clock report when one is given
+MEANS = {}
+
+
+def read_clock_report(path):
+    means = {}
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"register insertion from the clock pin at (\S+): ([\d.]+) ns", line)
+            if found:
+                means[found.group(1)] = float(found.group(2))
+    missing = [corner for corner in CORNERS if corner not in means]
+    if missing:
+        raise ViewError(f"{path} gives no register insertion at {', '.join(missing)}")
+    return means
+
+
+def insertion(view, clock_pin, corner=None):
+    if clock_pin == "clk" and corner in MEANS:
+        return MEANS[corner], MEANS[corner]
     lows = [arc["value"] for arc in view.get(clock_pin, {}).get("arcs", []) if arc["type"] == "min_clock_tree_path"]
     highs = [arc["value"] for arc in view.get(clock_pin, {}).get("arcs", []) if arc["type"] == "max_clock_tree_path"]
     if not lows or not highs:
@@ -530,9 +549,10 @@ def check_arcs(check, level, lef_pins, views, modes, allowed, crossings):
     #   input setup arc      <= T - U - B - M
     #   clock-to-output arc  <= T - U - B + M
     # with T / 2 in place of T for an arc of the falling edge. A port bounded only by set_max_delay D from its pin
-    # (a reset) needs setup arc + M <= D. The view gives M only as the least and greatest insertion delay of
-    # the clock pin, so an arc is met when it holds at the worse end of that range, missed when it fails at
-    # both ends, and undecided in between. Undecided arcs fail too, since the view alone cannot show them.
+    # (a reset) needs setup arc + M <= D. The level's clock report gives M at each corner. Without it the view
+    # gives M only as the least and greatest insertion delay of the clock pin, so an arc is met when it holds
+    # at the worse end of that range, missed when it fails at both ends, and undecided in between. Undecided
+    # arcs fail too, since the view alone cannot show them.
     judged = 0
     worst = {}
     problems = []
@@ -551,7 +571,7 @@ def check_arcs(check, level, lef_pins, views, modes, allowed, crossings):
                     for arc in arcs:
                         if arc["type"].startswith("setup"):
                             judged += 1
-                            low, high = insertion(view, arc["clock"])
+                            low, high = insertion(view, arc["clock"], corner)
                             judge(worst, problems, f"{name} {arc['clock']} reset", mode_name, corner, arc,
                                   bound - high, bound - low, f"bound {bound:g} less insertion {low:.3f} to {high:.3f}")
                     continue
@@ -575,7 +595,7 @@ def check_arcs(check, level, lef_pins, views, modes, allowed, crossings):
                     if direction == "input" and not any(arc["clock"] == clock_pin and arc["type"].startswith("hold")
                                                         for arc in arcs):
                         problems.append(f"{mode_name} {corner}: {name} has no hold arc of pin {clock_pin}")
-                    low, high = insertion(view, clock_pin)
+                    low, high = insertion(view, clock_pin, corner)
                     for arc in own:
                         judged += 1
                         edge = period / 2 if "falling" in arc["type"] else period
@@ -610,12 +630,15 @@ def main():
     parser.add_argument("level", choices=["sic_carrier", "crdsa_sic"])
     parser.add_argument("views")
     parser.add_argument("--partition-lef")
+    parser.add_argument("--clock-report")
     arguments = parser.parse_args()
     level = arguments.level
     check = Check()
     try:
         lef_path = os.path.join(arguments.views, f"{level}.lef")
         print(f"check_views.py: {level} from {arguments.views}")
+        if arguments.clock_report:
+            MEANS.update(read_clock_report(arguments.clock_report))
         macros = read_lef(lef_path)
         if list(macros) != [level]:
             raise ViewError(f"{lef_path}: macros {', '.join(macros) or 'none'}, expected {level} alone")

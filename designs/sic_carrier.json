@@ -62,7 +62,18 @@
   "seconds": 40,
   "instance": "dut.u_part0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=mbist",
+   "+test=mbist_trst",
+   "+test=reset_core",
+   "+test=reset_ahb",
+   "+test=reset_tap",
+   "+test=swap_rmw",
+   "+test=swap_backpressure",
+   "+test=burst_rules",
+   "+test=registers",
+   "+test=frame_reuse",
+   "+test=test_clocks"
   ],
   "timescale": "1ns/1ps"
  },

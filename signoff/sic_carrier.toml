@@ -74,15 +74,3 @@ reason = "in test mode the synchronizer wrapper passes the reset pin straight th
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the chain ends, open while the test clock is low"
-
-# the partition's own bench runs only the workload, so the bench's other runs are added over the same RTL
-[[extra_bench]]
-top = "crdsa_sic_tb"
-files = ["rtl/clock_mux.sv", "rtl/sram_256x32.sv", "rtl/test_clocking.sv", "rtl/sample_stage.sv",
-         "rtl/burst_receiver.sv", "rtl/slot_state.sv", "rtl/dispatcher.sv", "rtl/replica_scheduler.sv",
-         "rtl/clean_merge.sv", "rtl/ahb_regs.sv", "rtl/core_regs.sv", "rtl/tap.sv", "rtl/mbist_ctrl.sv",
-         "rtl/crdsa_sic.sv", "tb/ahb_master.sv", "tb/tap_driver.sv", "tb/crdsa_sic_tb.sv"]
-plusargs = ["+test=mbist", "+test=mbist_trst", "+test=reset_core", "+test=reset_ahb", "+test=reset_tap",
-            "+test=swap_rmw", "+test=swap_backpressure", "+test=burst_rules", "+test=registers",
-            "+test=frame_reuse", "+test=test_clocks"]
-timescale = "1ns/1ps"

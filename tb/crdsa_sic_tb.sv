@@ -84,9 +84,12 @@ module crdsa_sic_tb;
     forever #25 tck = functional_clocks && !tck;
   end
 
+  // test_clk stays low while test_clock_held is set, as a tester stops it to pulse a reset
+  bit test_clock_held = 0;
+
   initial begin
     #11.9;
-    forever #20 test_clk = ~test_clk;
+    forever #20 test_clk = !test_clk && !test_clock_held;
   end
 
   // ports
@@ -2530,6 +2533,58 @@ module crdsa_sic_tb;
     write_register(REG_CTRL, 32'h0000_0009);
     expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h0000_0009, "CTRL in test mode after a write");
     if (cln_valid) fail("cln_valid high in test mode with no traffic");
+    test_reset_clears_events();
+  endtask
+
+  // stale burst on test_clk
+  task automatic stale_burst_test_mode(input int c);
+    while (!rgn_ready) test_clock_edges(1);
+    rgn_valid = 1'b1;
+    for (int i = 0; i < BURST_WORDS; i++) begin
+      rgn_data = (i == 0) ? header_word(c, 0, 2, 0, 1, 0) : 32'(i);
+      rgn_last = i == BURST_WORDS - 1;
+      do @(posedge test_clk); while (!rgn_ready);
+      #5;
+    end
+    rgn_valid = 1'b0;
+    rgn_last = 1'b0;
+  endtask
+
+  // A core reset pulsed while test_clk is stopped reaches every register at once, with no edge to flush the
+  // event pipelines, so the reset itself must clear an event of the last cycle before it.
+  task automatic test_reset_clears_events();
+    int release_edge;
+
+    // with no frame started, a complete burst is dropped as stale
+    stale_burst_test_mode(1);
+    test_clock_edges(8);
+    expect_counter(1, DROP_STALE, 1);
+    write_register(counter_address(1, DROP_STALE), 32'h0);
+
+    // the drop reaches its counter a few edges after the last word, so the stop is stepped over those edges
+    for (int delay = 0; delay < 8; delay++) begin
+      stale_burst_test_mode(1);
+      test_clock_edges(delay);
+      test_clock_held = 1;
+      #20;
+      rst_n = 1'b0;
+      #10;
+      rst_n = 1'b1;
+      #10;
+      test_clock_held = 0;
+      release_edge = test_edges;
+      while (!rgn_ready && test_edges - release_edge < CLEAR_CYCLES + 200) test_clock_edges(1);
+      if (!rgn_ready) fail($sformatf("rgn_ready never rose after a core reset %0d test_clk cycles after a burst", delay));
+      for (int k = DISPATCHED; k <= READOUT_DROP; k++) begin
+        logic [31:0] data;
+        read_register(counter_address(1, k), data);
+        if (data[15:0] !== 16'd0)
+          fail($sformatf("%s[1] reads %0d after a core reset given with test_clk stopped %0d cycles after a stale burst",
+                         counter_name(k), data[15:0], delay));
+      end
+      expect_register(REG_DROP_LENGTH, 32'h0000_FFFF, 32'h0, "DROP_LENGTH after a core reset in test mode");
+      expect_register(REG_DROP_MALFORMED, 32'h0000_FFFF, 32'h0, "DROP_MALFORMED after a core reset in test mode");
+    end
   endtask
 
   // run selection

@@ -2561,29 +2561,31 @@ module crdsa_sic_tb;
     expect_counter(1, DROP_STALE, 1);
     write_register(counter_address(1, DROP_STALE), 32'h0);
 
-    // the drop reaches its counter a few edges after the last word, so the stop is stepped over those edges
-    for (int delay = 0; delay < 8; delay++) begin
-      stale_burst_test_mode(1);
-      test_clock_edges(delay);
-      test_clock_held = 1;
-      #20;
-      rst_n = 1'b0;
-      #10;
-      rst_n = 1'b1;
-      #10;
-      test_clock_held = 0;
-      release_edge = test_edges;
-      while (!rgn_ready && test_edges - release_edge < CLEAR_CYCLES + 200) test_clock_edges(1);
-      if (!rgn_ready) fail($sformatf("rgn_ready never rose after a core reset %0d test_clk cycles after a burst", delay));
-      for (int k = DISPATCHED; k <= READOUT_DROP; k++) begin
-        logic [31:0] data;
-        read_register(counter_address(1, k), data);
-        if (data[15:0] !== 16'd0)
-          fail($sformatf("%s[1] reads %0d after a core reset given with test_clk stopped %0d cycles after a stale burst",
-                         counter_name(k), data[15:0], delay));
+    // the drop reaches its counter three edges after the last word, so the stop is stepped over six edges
+    for (int c = 0; c < 4; c++) begin
+      for (int delay = 0; delay < 6; delay++) begin
+        stale_burst_test_mode(c);
+        test_clock_edges(delay);
+        test_clock_held = 1;
+        #20;
+        rst_n = 1'b0;
+        #10;
+        rst_n = 1'b1;
+        #10;
+        test_clock_held = 0;
+        release_edge = test_edges;
+        while (!rgn_ready && test_edges - release_edge < CLEAR_CYCLES + 200) test_clock_edges(1);
+        if (!rgn_ready) fail($sformatf("rgn_ready never rose after a core reset %0d test_clk cycles after a burst", delay));
+        for (int k = DISPATCHED; k <= READOUT_DROP; k++) begin
+          logic [31:0] data;
+          read_register(counter_address(c, k), data);
+          if (data[15:0] !== 16'd0)
+            fail($sformatf("%s[%0d] reads %0d after a core reset given with test_clk stopped %0d cycles after a stale burst",
+                           counter_name(k), c, data[15:0], delay));
+        end
+        expect_register(REG_DROP_LENGTH, 32'h0000_FFFF, 32'h0, "DROP_LENGTH after a core reset in test mode");
+        expect_register(REG_DROP_MALFORMED, 32'h0000_FFFF, 32'h0, "DROP_MALFORMED after a core reset in test mode");
       end
-      expect_register(REG_DROP_LENGTH, 32'h0000_FFFF, 32'h0, "DROP_LENGTH after a core reset in test mode");
-      expect_register(REG_DROP_MALFORMED, 32'h0000_FFFF, 32'h0, "DROP_MALFORMED after a core reset in test mode");
     end
   endtask
 

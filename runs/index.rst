@@ -246,4 +246,15 @@ the stage did not produce the figure.
      - 0
      - 560,033
      - :doc:`r6_partition_signoff`
-
+   * - B4
+     - 7a9c0a9, 323a771
+     - both
+     - bench, coverage and mutants; the partition's twelve runs in its own
+       bench, with gate-level simulation; a test-mode reset check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`b4_mutants`

@@ -26,6 +26,29 @@ proc routed_report {} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# A buffer over its capacitance limit on the extracted wires takes the next stronger buffer. repair_design
+# judges its own estimate of such a net and left output453, a buf_1 1.6 mm from its port smp1_ready, at
+# 0.31 pF against 0.30 pF through two rounds of run T6.
+proc upsize_overloaded {} {
+    set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/(\w+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name pin]} {
+            continue
+        }
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        if {![dict exists $stronger $master]} {
+            puts "top_route_repair.tcl: $name ($master) is over its capacitance limit and left to repair_design"
+            continue
+        }
+        replace_cell $cell [dict get $stronger $master]
+        puts "top_route_repair.tcl: $name from $master to [dict get $stronger $master], over its capacitance limit"
+    }
+}
+
 # repair, with only new and resized cells legalized, then every signal net routed again
 proc routed_repair {} {
     set block [ord::get_db_block]
@@ -36,6 +59,7 @@ proc routed_repair {} {
         }
     }
     global_route -start_incremental
+    upsize_overloaded
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

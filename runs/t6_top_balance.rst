@@ -1,0 +1,199 @@
+Top balanced on the partitions' extracted insertion (T6)
+=======================================================
+
+Run T6 took the top from synthesis to GDS after the second RTL change made
+after freeze (design review P5, commit 807aec3), with the clock balance, the
+views and the post-route stage corrected at their causes. The partition's
+layout is R5's. Its views were written again (below), so the top was built on
+them. The layout was built in the working tree at commit dc70226 and later
+commits that touch no input of the top's stages.
+
+Clock balance
+-------------
+
+Flat timing of T5 had the top's registers 0.5 to 0.7 ns before the
+partitions' at the slow corner. Two errors added up, each measured on the
+routed databases of R5 and T5:
+
+1. The partition's clock report extracted the routed partition in a session
+   with both corners loaded, which read its registers' mean insertion as
+   1.443 ns (slow) and 0.628 ns (fast). The same partition read from the
+   flow's SPEF gives 1.906 and 0.825 ns, and from sign-off's own extraction
+   1.957 and 0.825 ns. The report also took the clock port's arrival at the
+   port itself, which is 0, where the first loads see the driving cell's
+   0.12 ns. The report now reads the SPEF and counts from the first loads:
+   1.785, 1.136 and 0.773 ns from the clock pin at slow, typical and fast.
+   The frame-store lead of R5, read the same way, is 1.072 ns at the slow
+   corner (0.993 ns before), within the 0.1 ns of its target.
+2. The balance estimated the top's clock wires with the platform's clock
+   resistance (2.5 ohm/um), which put the top's registers 1.39 ns after the
+   partitions' clock pins at the slow corner, where T5's routed tree gave
+   1.24 ns. Metal4's resistance and capacitance gave 1.26 ns on the same
+   database, and 0.59 against 0.57 ns at the fast corner, so the balance now
+   estimates clock wires on Metal4.
+
+.. list-table:: T5's routed top, registers and partition clock pins (ns)
+   :header-rows: 1
+
+   * - Parasitics
+     - Registers, slow
+     - Pins, slow
+     - Registers, fast
+     - Pins, fast
+   * - placement, platform clock wire
+     - 4.296
+     - 2.894 to 2.920
+     - 2.188
+     - 1.435 to 1.487
+   * - placement, Metal4
+     - 3.959
+     - 2.660 to 2.722
+     - 1.789
+     - 1.190 to 1.209
+   * - routed (SPEF)
+     - 3.833
+     - 2.545 to 2.636
+     - 1.715
+     - 1.130 to 1.162
+
+Views
+-----
+
+Both levels' timing views are written by ``write_views.tcl``, one corner a
+session, from the stage's constraints without the inputs' driving cells.
+The timing model otherwise counts the clock port's driver into every arc,
+which the tree above replaces, and the level above reads hold from the view
+better than flat timing does. On the partition's fast view the input
+constraint of ``cln_ready`` fell from 0.256 to 0.194 ns.
+
+Post-route stage
+----------------
+
+The stage repairs the routed top from its extraction and routes every
+signal net again. On T5 the reroute left one setup miss and one buffer over
+its capacitance limit that only sign-off saw. The rerouted top is now
+extracted in a session of its own, so that the database stays as routed, and
+repaired and routed again while setup, hold, slew or capacitance misses,
+twice at most. A trial of the stage on T5's globally routed database with
+the new views found, after the first reroute, hold at -0.111 ns (the TAP
+state under the test clock) and one capacitance miss, which the second round
+repaired.
+
+The balance after the stage (``clock_balance.txt``), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers
+     - Partitions
+     - ``hclk`` (test clock)
+     - ``tck`` (test clock)
+     - Tables
+   * - slow
+     - 4.472
+     - 4.407 to 4.458
+     - 4.487
+     - 4.387
+     - 3.422 and 3.424
+   * - fast
+     - 1.984
+     - 1.935 to 1.962
+     - 1.949
+     - 2.016
+     - 1.502 and 1.504
+
+Routing
+-------
+
+Global routing ended without overflow and with +0.38 ns of setup. The
+post-route stage went through all three rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Judged on
+     - Hold
+     - Setup
+     - Capacitance misses
+   * - first detailed route
+     - +0.001 ns
+     - +0.282 ns
+     - 1
+   * - after the first repair and reroute (round 1)
+     - +0.017 ns
+     - +0.423 ns
+     - 1
+   * - after the second (round 2)
+     - +0.014 ns
+     - +0.423 ns
+     - 1
+
+The one capacitance miss is ``output453``, a ``sg13g2_buf_1`` 1.6 mm from its
+port ``smp1_ready``, at 0.31 pF against 0.30 pF in every round:
+``repair_design`` judges its own estimate of the net and never took it up.
+The stage now gives such a buffer the next stronger one (commit 811a1ab,
+after this run); on T6's second-round database that leaves no capacitance
+miss. The flow's final report reads +0.41 ns of setup, no negative slack,
+the same ``output453`` miss, and no antenna violation.
+
+Stage times at 8 threads: synthesis 0.7, floorplan 0.5, placement 8.0,
+clock tree 28.4, routing 138.0 and finishing 6.2 minutes. Routing holds
+global route with its repair (about 25 minutes) and four detailed routes of
+the whole top, one from the flow and three in the post-route stage.
+
+.. image:: images/t6_crdsa_sic_routed.png
+   :width: 640
+
+The routed top. The scheduler's logic now stays between the partitions by
+the tables, where T5 had spread it down the spine.
+
+Flat timing
+-----------
+
+``make measure-flat_timing`` on T6 (``flat_top_t6.log``). The groups' mean
+clock arrival now agrees at both corners, and the slow corner passes in
+every mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - T5
+     - T6
+     - Mean arrival, top core against partitions
+   * - func, slow
+     - -0.475 ns
+     - +0.050 ns
+     - 4.330 against 4.318 to 4.435 ns
+   * - func, fast
+     - -0.065 ns
+     - -0.014 ns
+     - 1.937 against 1.929 to 1.961 ns
+   * - shift, slow
+     - -0.107 ns
+     - +0.185 ns
+     - 5.000 against 4.988 to 5.105 ns (test clock)
+   * - shift, fast
+     - -0.064 ns
+     - -0.017 ns
+     - 2.230 against 2.221 to 2.254 ns (test clock)
+   * - capture, slow and fast
+     - -0.106 and -0.064 ns
+     - +0.185 and -0.017 ns
+     - as shift
+   * - mbist, slow and fast
+     - -0.475 and -0.065 ns
+     - +0.050 and -0.014 ns
+     - as func
+
+The two fast-corner misses are hold on input ports whose minimum delay is 0
+from the register nearest the mean over the whole hierarchy, which flat
+timing takes inside a partition: ``tms`` to ``u_tap/state[12]`` (func and
+mbist, -0.014 ns), whose capture flop sits 0.23 ns down the TAP tree from that
+reference, and ``smp2_data[1]`` to ``u_sample_stage/skid_data[33]`` (shift and
+capture, -0.017 ns). The flow times the top alone, with the partitions as
+views, so its reference register is another one. Its last check read
++0.014 ns of hold over the whole top before the second repair (0.05 ns margin)
+and the last reroute, after which nothing in the flow judges hold. Whether
+the two paths were seen there was not traced in this run. They stay open.

@@ -2,12 +2,18 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(CHECK_ODB) $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
+# Sign-off takes the extraction rules' capacitance 1.12 times at the slow corner and 0.88 times at the fast
+# one, which put output453 at 342 fF where the nominal extraction gave 310 fF (run T6). Each corner gets its
+# own SPEF, read back, since the extraction alone annotates a session with both corners a quarter low.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(CHECK_SPEF)
-
-# read back, since the extraction alone annotates a session with both corners a quarter low
-read_spef $::env(CHECK_SPEF)
+foreach {corner factor} {slow 1.12 fast 0.88} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef [file rootname $::env(CHECK_SPEF)]_$corner.spef
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $::env(CHECK_SPEF)]_$corner.spef
+}
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set slew [sta::max_slew_violation_count]

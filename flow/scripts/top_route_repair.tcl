@@ -7,12 +7,18 @@ set_propagated_clock [all_clocks]
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
 # Extracted in a session with both corners loaded, the parasitics read a quarter low (a partition's clock
-# tree 1.44 ns against 1.91 ns from the same extraction's SPEF), so they are written out and read back.
+# tree 1.44 ns against 1.91 ns from the same extraction's SPEF), so they are written out and read back, a
+# SPEF for each corner with sign-off's capacitance factors (1.12 slow, 0.88 fast).
 define_process_corner -ext_model_index 0 X
 proc routed_parasitics {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    read_spef $spef
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        adjust_rc -cc_factor $factor -gndc_factor $factor
+        write_spef [file rootname $spef]_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner [file rootname $spef]_$corner.spef
+    }
 }
 
 proc routed_report {} {
@@ -125,7 +131,9 @@ for {set round 1} {$round <= 2} {incr round} {
         break
     }
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    read_spef $::env(CHECK_SPEF)
+    foreach corner {slow fast} {
+        read_spef -corner $corner [file rootname $::env(CHECK_SPEF)]_$corner.spef
+    }
     routed_report
     routed_repair
 }

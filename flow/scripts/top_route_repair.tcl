@@ -112,8 +112,9 @@ routed_repair
 # The full reroute changes the wires of nets that the repair judged, which left one setup miss (-0.057 ns)
 # and a buffer at 342 fF against 300 fF that only sign-off saw in run T5. The rerouted top is therefore
 # judged again from its extraction, in a session of its own that leaves this database as routed, and
-# repaired again while anything misses, twice at most.
-for {set round 1} {$round <= 2} {incr round} {
+# repaired again while anything misses, twice at most. The database as finally routed is judged too, so
+# that the log gives what the stage leaves.
+for {set round 1} {$round <= 3} {incr round} {
     orfs_write_db $::env(RESULTS_DIR)/5_2_route_round$round.odb
     set ::env(CHECK_ODB) 5_2_route_round$round.odb
     set ::env(CHECK_SDC) 5_1_grt.sdc
@@ -128,6 +129,10 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     puts "top_route_repair.tcl: round $round, $result"
     if {$hold >= 0 && $setup >= 0 && $slew == 0 && $capacitance == 0} {
+        break
+    }
+    if {$round == 3} {
+        puts "top_route_repair.tcl: misses left after two repairs of the rerouted top: $result"
         break
     }
     extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -258,3 +258,27 @@ the stage did not produce the figure.
      - -
      - -
      - :doc:`b4_mutants`
+   * - R7
+     - b79f9d8
+     - sic_carrier
+     - whole sign-off from a fresh clone, own bench with all twelve runs:
+       SIGNOFF PASS
+     - +0.096
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 560,033
+     - :doc:`r7_partition_signoff`
+   * - T6
+     - dc70226 (flow), b79f9d8 (sign-off)
+     - crdsa_sic
+     - GDS after design review P5, balance on the partitions' extracted
+       insertion, post-route rounds; whole sign-off from a fresh clone
+     - +0.41 (flow)
+     - 0
+     - +0.014 (flow)
+     - 0
+     - 0 (router)
+     - 385,255
+     - :doc:`t6_top_balance`

@@ -3,6 +3,7 @@ sic_carrier,bench_cancel_cycles,305
 sic_carrier,bench_cycles,44273
 sic_carrier,bench_load_end_ns,413803
 sic_carrier,bench_load_start_ns,80574.8
+sic_carrier,bench_mbist_cycles,10253
 sic_carrier,cell_area_um2,560033
 sic_carrier,core_area_um2,2.17471e+06
 sic_carrier,die_area_um2,2.19993e+06

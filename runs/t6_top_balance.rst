@@ -197,3 +197,34 @@ views, so its reference register is another one. Its last check read
 +0.014 ns of hold over the whole top before the second repair (0.05 ns margin)
 and the last reroute, after which nothing in the flow judges hold. Whether
 the two paths were seen there was not traced in this run. They stay open.
+
+Sign-off
+--------
+
+The top's whole ``signoff run signoff/crdsa_sic.toml --record`` (8 cores)
+was made from a fresh clone of commit b79f9d8, the commit of the partition's
+run R7, on T6's databases. Its ``levels`` check reads R7's report. The checks
+that had finished at the time of writing:
+
+.. code-block:: text
+
+    PASS  crossings    17 of 17 items passed, 1057 s
+    FAIL  antenna      1 of 2 items passed, 1805 s
+            fail pending/*: nothing fails under the pending row crdsa_sic:antenna: remove the row
+    OPEN  electrical   29 of 37 items passed, 2538 s
+            fail capacitance/func/slow_1p08V_125C: 2 pins over; worst output453/X 341.9 fF (at most 300), input207/X 334.1 fF (at most 300)
+    FAIL  slack        78 of 79 items passed, 2552 s
+            fail pending/*: nothing fails under the pending row crdsa_sic:slack: remove the row
+    PASS  lvs          11 of 11 items passed, 2602 s
+
+Antenna and slack now pass on every item and fail only on their pending
+rows, which the commit under sign-off still held and which are removed
+since. The worst slacks read from the timing reports are +0.074 ns of setup
+(func and mbist, slow) and +0.009 ns of hold (func and mbist, fast), +0.099 ns
+of hold in shift and capture. Electrical keeps two pins over the 300 fF
+limit: ``output453`` and ``input207``, both port buffers on long wires. Sign-off
+reads the extraction rules' capacitance 1.12 times at the slow corner, where
+the flow's nominal extraction gave 310 fF and under 300 fF. The post-route
+stage now judges each corner with sign-off's factors, and its check on T6's
+final database then reads 0.34 and 0.33 pF on the same two pins, which its
+upsizing takes (commits 811a1ab and 23970ed, after this run).

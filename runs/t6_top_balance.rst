@@ -228,3 +228,48 @@ the flow's nominal extraction gave 310 fF and under 300 fF. The post-route
 stage now judges each corner with sign-off's factors, and its check on T6's
 final database then reads 0.34 and 0.33 pF on the same two pins, which its
 upsizing takes (commits 811a1ab and 23970ed, after this run).
+
+Closure by class
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - T4
+     - T5
+     - T6
+   * - mutants caught, top / partition by its own bench (bars 26 of 30 /
+       85%)
+     - 23 / 23 of 30
+     - 23 / 23 of 30 (26 with the extra bench)
+     - 22 measured on 323a771, 23 expected on b755d70 / 26 of 30 (runs B4,
+       R7)
+   * - routing: minimum-area misses
+     - 9,871
+     - 0
+     - 0
+   * - electrical: failed items (pins)
+     - 21 (4)
+     - 9 (1 pin, and the ``scan_out`` port buffers)
+     - 8 (2 pins, port buffers on long wires)
+   * - crossings: unlisted
+     - 1
+     - 0
+     - 0
+   * - DRC markers of the top
+     - not finished
+     - not finished (seven decks of nine: 0)
+     - running at the time of writing
+   * - antenna nets
+     - 0
+     - 1
+     - 0
+   * - setup and hold items below zero
+     - 0
+     - 2
+     - 0
+   * - flat timing, worst session
+     - -0.025 ns
+     - -0.475 ns
+     - -0.017 ns

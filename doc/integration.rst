@@ -38,8 +38,8 @@ TAP, test and scan pins are on the south edge under the top region, between
 ``u_part0`` and ``u_part1``, on Metal2 at a pitch of 11.52 um.
 
 The tables below are generated from the top's LEF by ``make pin-map``, and
-the positions are those of the pin centres. They were last generated from
-the views of run T4.
+the positions are those of the pin centres. They were generated from the
+views of run T4, and the views of run T6 give the same tables.
 
 .. include:: pin_map.inc
 
@@ -91,7 +91,7 @@ The block needs no relation between ``clk``, ``hclk`` and ``tck``. Inside the
 block ``test_clk`` reaches the three trees through multiplexers selected by
 ``test_mode``. The chip balances its own registers on each clock to the
 block's registers, using the insertion delay that the block's Liberty gives
-for the clock pin. The views of run T4 give these values, without OCV
+for the clock pin. The views of run T6 give these values, without OCV
 derates.
 
 .. list-table::
@@ -102,24 +102,27 @@ derates.
      - Typical corner
      - Fast corner
    * - ``clk``
-     - 2.25 to 4.90 ns
-     - 1.49 to 3.17 ns
-     - 1.05 to 2.19 ns
+     - 2.49 to 4.64 ns
+     - 1.61 to 3.02 ns
+     - 1.12 to 2.08 ns
    * - ``hclk``
-     - 4.96 to 5.26 ns
-     - 3.15 to 3.32 ns
-     - 2.16 to 2.24 ns
+     - 4.64 to 4.97 ns
+     - 2.94 to 3.14 ns
+     - 2.02 to 2.12 ns
    * - ``tck``
-     - 4.54 to 4.87 ns
-     - 2.88 to 3.08 ns
-     - 1.98 to 2.08 ns
+     - 4.45 to 4.87 ns
+     - 2.83 to 3.08 ns
+     - 1.95 to 2.09 ns
    * - ``test_clk``
-     - 2.50 to 5.67 ns
-     - 1.65 to 3.59 ns
-     - 1.16 to 2.43 ns
+     - 3.09 to 5.33 ns
+     - 1.99 to 3.43 ns
+     - 1.38 to 2.36 ns
 
-The registers on ``clk`` sit at the upper end of their range: run T4
-measured 5.08 ns of register insertion at the slow corner, with derates.
+The registers on ``clk`` sit at the upper end of their range. In flat timing
+of run T6 the mean clock arrival of the top's core registers is 4.330 ns at
+the slow corner and 1.937 ns at the fast corner, and that of each partition's
+registers 4.318 to 4.435 ns and 1.929 to 1.961 ns. Each register's arrival
+there is the mean of its early and late arrival with the 5% derates.
 
 Port budgets
 ------------

@@ -358,11 +358,247 @@ top and the partition.
 
 The Liberty views are written without OCV derates, one corner a session.
 
+Hand-off analyses
+-----------------
+
+The partition's layout is that of run R5, and its whole sign-off (run R7)
+passes. The top's final layout is that of run T6, on R5's partition, and its
+sign-off run had not finished when these figures were taken. Flat timing
+reads both levels' netlists and parasitics in one session and runs at the
+slow and fast corners only. ``make check-views`` passes on the views of run
+T6 at both levels, with 2,316 arcs of the partition and 3,630 of the top
+judged against the port budgets.
+
+Worst slack per mode and corner, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Partition setup (R7)
+     - Partition hold (R7)
+     - Top setup (T6)
+     - Top hold (T6)
+     - Flat setup (T6)
+     - Flat hold (T6)
+   * - func
+     - slow
+     - +0.096
+     - +0.234
+     - +0.074
+     - +0.126
+     - +0.230
+     - +0.050
+   * - func
+     - typical
+     - +0.277
+     - +0.135
+     - +1.815
+     - +0.061
+     - not run
+     - not run
+   * - func
+     - fast
+     - +0.400
+     - +0.079
+     - +2.593
+     - +0.009
+     - +2.452
+     - -0.014
+   * - mbist
+     - slow
+     - +0.096
+     - +0.234
+     - +0.074
+     - +0.126
+     - +0.230
+     - +0.050
+   * - mbist
+     - typical
+     - +0.277
+     - +0.135
+     - +1.976
+     - +0.061
+     - not run
+     - not run
+   * - mbist
+     - fast
+     - +0.400
+     - +0.079
+     - +2.733
+     - +0.009
+     - +2.577
+     - -0.014
+   * - shift and capture
+     - slow
+     - +2.261
+     - +0.234
+     - +2.200
+     - +0.249
+     - +2.298
+     - +0.185
+   * - shift and capture
+     - typical
+     - +3.317
+     - +0.135
+     - +2.821
+     - +0.164
+     - not run
+     - not run
+   * - shift and capture
+     - fast
+     - +3.440
+     - +0.079
+     - +3.205
+     - +0.099
+     - +3.218
+     - -0.017
+
+The top's figures are the worst slack of each of its sign-off timing
+reports. The two flat misses are hold on input ports, ``tms`` to
+``u_tap/state[12]`` and ``smp2_data[1]`` to ``u_sample_stage/skid_data[33]``,
+and stand under Open items.
+
+The partition's clock tree, from the clock report on run R5's layout, in ns.
+Insertion counts from the first loads of the clock pin, and the skew is that
+of the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean register insertion
+     - Register skew
+     - Frame-store lead
+   * - slow
+     - 1.785
+     - 0.244
+     - 1.072
+   * - typical
+     - 1.136
+     - 0.159
+     - 0.663
+   * - fast
+     - 0.773
+     - 0.114
+     - 0.440
+
+Sign-off of run R7 counts from the port and reads a mean register arrival of
+1.957, 1.228 and 0.825 ns at the slow, typical and fast corners, with 0.234 ns
+of skew.
+
+At the top the Liberty range of each clock pin is given under Clocks. Flat
+timing of run T6 gives the mean arrival of each group of registers (the top's
+core, AHB and TAP registers and each partition instance), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean arrival
+     - Spread of the group means
+   * - ``clk``
+     - slow
+     - 18,869
+     - 4.366
+     - 0.117
+   * - ``clk``
+     - fast
+     - 18,869
+     - 1.947
+     - 0.032
+   * - ``hclk``
+     - slow
+     - 59
+     - 4.746
+     - one group
+   * - ``hclk``
+     - fast
+     - 59
+     - 2.059
+     - one group
+   * - ``tck``
+     - slow
+     - 104
+     - 4.608
+     - one group
+   * - ``tck``
+     - fast
+     - 104
+     - 2.008
+     - one group
+   * - ``test_clk``
+     - slow
+     - 19,032
+     - 5.035
+     - 0.300
+   * - ``test_clk``
+     - fast
+     - 19,032
+     - 2.239
+     - 0.163
+
+Under ``test_clk`` the TAP's registers lead the others (4.805 ns slow, 2.091
+ns fast), and without them the group means spread by 0.117 and 0.041 ns. The
+register skew within the top was not measured on T6, because flat timing
+prints only each group's mean and the top's sign-off had not yet written its
+clock figures.
+
+Power and static IR drop are given below. Power is taken at the typical
+corner with the activity of the bench's ``workload`` run, and the scan-shift
+row with that of the shift simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+     - Run
+   * - power of one partition
+     - reported
+     - 28.85 mW
+     - R7
+   * - power of the top's own cells
+     - reported
+     - 39.8 mW, of which the clock tree 24.4 mW
+     - T5
+   * - power of the whole block
+     - reported
+     - 155.2 mW
+     - T5 and R6
+   * - scan-shift power against workload power, ``u_part0``
+     - below full load
+     - 22.1 against 31.1 mW, over the measurement's own windows
+     - R5
+   * - static IR drop of the partition
+     - at most 0.5%
+     - 0.070%
+     - R7
+   * - static IR drop of the top, five taps a rail
+     - at most 0.7%
+     - 0.48% (5.7 mV), worst rail
+     - T5
+   * - static IR drop of the whole grid, flat
+     - at most 1.6% per rail
+     - 0.63% (VDD) and 0.68% (VSS), 0.85% at 1.25 times the load
+     - T5 on R5's partition
+
+No power or IR figure of the top was measured on T6's layout. Its sign-off
+passed the six items of its power check, and its IR check was still running,
+but the run had not yet written their figures. The scan-shift power and the
+flat IR analysis were not run again on T6. The top's figures above are those
+of run T5, whose layout T6 replaces. The power and IR figures rest on the
+kit's SRAM Liberty at the typical corner and are estimates.
+
 Open items
 ----------
 
-The block is not signed off. The items below are open on the runs named, and
-their figures are replaced by those of the final run.
+The partition is signed off (run R7). The top is not, and the items below
+are open on the runs named.
 
 .. list-table::
    :header-rows: 1
@@ -371,34 +607,22 @@ their figures are replaced by those of the final run.
      - Run
      - Figure
    * - mutants of the top's testbench
-     - T4
-     - 23 of 30 caught, against 26
-   * - mutants of the partition's run
-     - R5
-     - 23 of 30 caught (76.7%), against 85%
-   * - crossing from ``u_tap.tdo`` to ``scan_out[0]``
-     - T4
-     - unlisted in the run, listed since and not run again
-   * - slew and capacitance at the top
-     - T4
-     - 16 of 37 items, among them the queue macro's ``A_DIN[22]`` at
-       0.891 ns against 0.595 ns
-   * - minimum-area rule at the top
-     - T4
-     - 9,871 misses, fixed in the repair stage since and not run again
-   * - levels
-     - R5
-     - the partition's own run is open on its mutants
+     - B4
+     - 22 of 30 caught, against 26. The test-mode reset check now steps all
+       four carriers, which catches one more on sign-off's mutated bench
+       (23 of 30 expected), but no run has measured it yet.
+   * - capacitance at the top
+     - T6
+     - two port buffers on long wires over 300 fF at the slow corner,
+       ``output453/X`` (``smp1_ready``) at 341.9 fF and ``input207/X`` at
+       334.1 fF. The post-route stage now upsizes such buffers, which has not
+       been run in a build.
    * - flat timing, hold
-     - T4
-     - -0.010 ns (func, fast) and -0.025 ns (shift and capture, fast), and
-       the script's clock-input check fails in every mode
-   * - top's LEF obstructed the notch
-     - T4
-     - all seven layers, fixed in the views target since and not rebuilt
-   * - ``tdo`` against ``test_clk`` in the top's view
-     - T4
-     - 6.226 ns, undecided between 6.203 and 9.366 ns
-   * - ``scan_out`` in func in the partition's view
-     - R5
-     - 2.460 ns, undecided between 1.470 and 2.630 ns
+     - T6
+     - -0.014 ns (func and mbist, fast) and -0.017 ns (shift and capture,
+       fast)
+   * - DRC at the top
+     - T6 and T5
+     - not judged. The DRC check of T6's sign-off was still running. T5's
+       DRC run finished seven of nine decks with no marker and left two extra
+       decks unfinished.

@@ -198,6 +198,36 @@ views, so its reference register is another one. Its last check read
 and the last reroute, after which nothing in the flow judges hold. Whether
 the two paths were seen there was not traced in this run. They stay open.
 
+Measurements
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T5
+     - T6
+   * - hold buffers (``make measure-hold_buffers``)
+     - 0.58% of cell area
+     - 191 delay cells, 3,114 um2 of 385,255 um2 (0.81%)
+   * - scan shift of the routed top (``make scan-crdsa_sic``)
+     - 16 of 16 chains, 1,186 to 1,188 flops
+     - 16 of 16 chains, 1,186 to 1,188 flops (0.17%), SCAN PASS
+   * - production test patterns (``make patterns``)
+     - 58,060, 67,296 and 69 bits, no mismatch
+     - chain 58,060, capture 67,292, BIST 69 bits compared, no mismatch,
+       PATTERNS PASS (1,973 s)
+   * - view check (``make check-views``)
+     - the partition's ``scan_out`` arcs undecided
+     - both levels pass (2,316 and 3,630 arcs judged), with the partition's
+       mean insertion from its clock report
+   * - top IR drop (sign-off ``ir``)
+     - 0.48%
+     - 0.40% VDD, 0.44% VSS
+   * - flat IR drop
+     - 0.63% VDD, 0.68% VSS
+     - not measured
+
 Sign-off
 --------
 

@@ -247,6 +247,16 @@ that had finished at the time of writing:
             fail pending/*: nothing fails under the pending row crdsa_sic:slack: remove the row
     PASS  lvs          11 of 11 items passed, 2602 s
 
+Later in the run::
+
+    PASS  gatesim      24 of 24 items passed, 3590 s
+    PASS  ir           2 of 2 items passed, 3636 s
+    OPEN  mutants      1 of 2 items passed, 4450 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent, 1 set aside)
+
+The seven survivors are those of run B4 but the scheduler's ``drop_stale``,
+which the test-mode reset check over all four carriers now catches.
+
 Antenna and slack now pass on every item and fail only on their pending
 rows, which the commit under sign-off still held and which are removed
 since. The worst slacks read from the timing reports are +0.074 ns of setup
@@ -273,8 +283,7 @@ Closure by class
        85%)
      - 23 / 23 of 30
      - 23 / 23 of 30 (26 with the extra bench)
-     - 22 measured on 323a771, 23 expected on b755d70 / 26 of 30 (runs B4,
-       R7)
+     - 23 / 26 of 30 (runs T6 and R7, commit b79f9d8)
    * - routing: minimum-area misses
      - 9,871
      - 0

@@ -224,9 +224,9 @@ Measurements
    * - top IR drop (sign-off ``ir``)
      - 0.48%
      - 0.40% VDD, 0.44% VSS
-   * - flat IR drop
+   * - flat IR drop (``make measure-ir_flat``)
      - 0.63% VDD, 0.68% VSS
-     - not measured
+     - 0.64% VDD, 0.79% VSS
 
 Sign-off
 --------

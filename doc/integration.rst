@@ -580,19 +580,18 @@ row with that of the shift simulation.
      - R7
    * - static IR drop of the top, five taps a rail
      - at most 0.7%
-     - 0.48% (5.7 mV), worst rail
-     - T5
+     - 0.44% (5.3 mV, VSS), 0.40% VDD
+     - T6
    * - static IR drop of the whole grid, flat
      - at most 1.6% per rail
-     - 0.63% (VDD) and 0.68% (VSS), 0.85% at 1.25 times the load
-     - T5 on R5's partition
+     - 0.64% (VDD) and 0.79% (VSS)
+     - T6 on R5's partition
 
-No power or IR figure of the top was measured on T6's layout. Its sign-off
-passed the six items of its power check, and its IR check was still running,
-but the run had not yet written their figures. The scan-shift power and the
-flat IR analysis were not run again on T6. The top's figures above are those
-of run T5, whose layout T6 replaces. The power and IR figures rest on the
-kit's SRAM Liberty at the typical corner and are estimates.
+The top's power on T6's layout had not been written by its sign-off run
+when this was written, so the power figures of the top are those of run T5,
+whose layout T6 replaces. The scan-shift power was not run again on T6. The
+power and IR figures rest on the kit's SRAM Liberty at the typical corner
+and are estimates.
 
 Open items
 ----------

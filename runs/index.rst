@@ -282,3 +282,15 @@ the stage did not produce the figure.
      - 0 (router)
      - 385,255
      - :doc:`t6_top_balance`
+   * - C4
+     - ccfdfee
+     - both
+     - ``.ci/run`` on a clean clone, empty HOME, 3 cores for each half:
+       passes (65 minutes, beside the top's sign-off run and measurements)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`c1_ci`

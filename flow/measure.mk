@@ -4,6 +4,7 @@ MEASURE_MODES ?= func shift capture mbist
 MEASURE_CORNERS ?= slow fast
 
 measure_build = build/measure
+measure_flat = $(measure_build)/flat
 measure_partition = build/sic_carrier/results/ihp-sg13g2/sic_carrier/base
 measure_top = build/crdsa_sic/results/ihp-sg13g2/crdsa_sic/base
 measure_openroad = openroad -exit -no_init -threads $(MEASURE_THREADS)
@@ -17,6 +18,7 @@ measure_clock_ports = $(shell python3 -c 'import json, sys; \
 	print(" ".join(clock["port"] for clock in json.load(open(sys.argv[1]))["clocks"]))' $(1))
 
 .PHONY: measure measure-hold_buffers measure-utilization measure-flat_timing measure-flat_timing-sic_carrier
+.PHONY: measure-flat_views-sic_carrier measure-flat_views-crdsa_sic
 .PHONY: measure-scan_power measure-ir_flat measure-workload_activity measure-shift_activity
 
 # every measurement, each run to its end so that one miss does not hide the others
@@ -39,12 +41,12 @@ measure-utilization:
 		$(measure_openroad) flow/scripts/measure_utilization.tcl
 
 # flat timing across the hierarchy, a session for each mode and corner
-measure-flat_timing:
+measure-flat_timing: measure-flat_views-sic_carrier measure-flat_views-crdsa_sic
 	status=0; \
 	for mode in $(MEASURE_MODES); do for corner in $(MEASURE_CORNERS); do \
 		MEASURE_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_TOP=crdsa_sic MEASURE_CLOCK_PORTS="$(call measure_clock_ports,design.json)" \
-		MEASURE_TOP_NETLIST=$(measure_top)/6_final.v MEASURE_TOP_SPEF=$(measure_top)/6_final.spef \
-		MEASURE_PARTITION_NETLIST=$(measure_partition)/6_final.v MEASURE_PARTITION_SPEF=$(measure_partition)/6_final.spef \
+		MEASURE_TOP_NETLIST=$(measure_flat)/crdsa_sic.v MEASURE_TOP_SPEF=$(measure_flat)/crdsa_sic_$$corner.spef \
+		MEASURE_PARTITION_NETLIST=$(measure_flat)/sic_carrier.v MEASURE_PARTITION_SPEF=$(measure_flat)/sic_carrier_$$corner.spef \
 		MEASURE_SDC=constraints/crdsa_sic.sdc sta -exit -no_init -threads $(MEASURE_THREADS) \
 		flow/scripts/measure_flat_timing.tcl > $(measure_build)/flat_timing_$${mode}_$${corner}.log 2>&1 || status=1; \
 		grep -E "^(MEASURE|error)" $(measure_build)/flat_timing_$${mode}_$${corner}.log || status=1; \
@@ -52,16 +54,39 @@ measure-flat_timing:
 	exit $$status
 
 # the same on the partition alone, with its own constraints
-measure-flat_timing-sic_carrier:
+measure-flat_timing-sic_carrier: measure-flat_views-sic_carrier
 	status=0; \
 	for mode in $(MEASURE_MODES); do for corner in $(MEASURE_CORNERS); do \
 		MEASURE_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_CLOCK_PORTS="$(call measure_clock_ports,designs/sic_carrier.json)" \
-		MEASURE_PARTITION_NETLIST=$(measure_partition)/6_final.v MEASURE_PARTITION_SPEF=$(measure_partition)/6_final.spef \
+		MEASURE_PARTITION_NETLIST=$(measure_flat)/sic_carrier.v MEASURE_PARTITION_SPEF=$(measure_flat)/sic_carrier_$$corner.spef \
 		MEASURE_SDC=constraints/sic_carrier.sdc sta -exit -no_init -threads $(MEASURE_THREADS) \
 		flow/scripts/measure_flat_timing.tcl > $(measure_build)/flat_timing_sic_carrier_$${mode}_$${corner}.log 2>&1 || status=1; \
 		grep -E "^(MEASURE|error)" $(measure_build)/flat_timing_sic_carrier_$${mode}_$${corner}.log || status=1; \
 	done; done; \
 	exit $$status
+
+# each level's netlist with its antenna diodes, from its routed database, and sign-off's own extraction of
+# that database, a SPEF for each corner (sign-off's parasitics check alone, in a folder of its own). Sign-off
+# writes its SPEF with the divider |, which the timer here does not resolve in escaped flat names (every net
+# of the partition unfound); no | stands in the file's names, so a copy that declares / is the same SPEF.
+measure-flat_views-sic_carrier measure-flat_views-crdsa_sic:
+	mkdir -p $(measure_flat)
+	level=$(patsubst measure-flat_views-%,%,$@); \
+	FLAT_ODB=build/$$level/results/ihp-sg13g2/$$level/base/6_final.odb FLAT_OUT=$(measure_flat) FLAT_LEVEL=$$level \
+		$(measure_openroad) flow/scripts/flat_timing_views.tcl > $(measure_flat)/$$level.log 2>&1 || \
+		{ tail -20 $(measure_flat)/$$level.log; exit 1; }; \
+	grep "^flat_timing_views.tcl:" $(measure_flat)/$$level.log && \
+	signoff run signoff/$$level.toml --only parasitics --out $(measure_flat)/$$level -j $(MEASURE_THREADS) \
+		> $(measure_flat)/$$level.signoff.log 2>&1; \
+	tail -3 $(measure_flat)/$$level.signoff.log; \
+	grep -q "^PASS  parasitics" $(measure_flat)/$$level.signoff.log || { echo "no extraction of $$level"; exit 1; }; \
+	for corner in $(MEASURE_CORNERS); do \
+		spef=$(measure_flat)/$$level/parasitics/$$(case $$corner in slow) echo slow_1p08V_125C;; fast) echo fast_1p32V_m40C;; esac).spef; \
+		test -s $$spef || { echo "no $$spef"; exit 1; }; \
+		sed '1,20s/^\*DIVIDER |$$/*DIVIDER \//' $$spef > $(measure_flat)/$${level}_$$corner.spef; \
+		grep -q "^\*DIVIDER /$$" $(measure_flat)/$${level}_$$corner.spef || { echo "no divider in $$spef"; exit 1; }; \
+		! grep -q "|" $(measure_flat)/$${level}_$$corner.spef || { echo "a name in $$spef holds |"; exit 1; }; \
+	done
 
 $(measure_build):
 	mkdir -p $@

@@ -4,7 +4,7 @@ set name flat_timing_${mode}_$corner
 set target ">=0ns"
 
 proc give_up {reason} {
-    upvar name name target target
+    upvar #0 name name target target
     puts "MEASURE $name missing $target FAIL"
     puts "error: $reason"
     exit 1
@@ -50,24 +50,44 @@ foreach library $libraries {
 read_verilog $partition_netlist
 if {$top_netlist eq ""} {
     link_design sic_carrier
-    read_spef $partition_spef
 } else {
     read_verilog $top_netlist
     link_design $::env(MEASURE_TOP)
-    read_spef $top_spef
     set partitions [get_cells -filter "ref_name == sic_carrier" *]
     if {[llength $partitions] == 0} {
         give_up "no instance of sic_carrier in $top_netlist"
     }
-    foreach instance $partitions {
-        read_spef -path [get_full_name $instance] $partition_spef
+}
+
+# A pin of a net's parasitics that the netlist lacks makes the timer take the net as a lumped capacitance,
+# so every such warning fails the run (the antenna diodes must be in the netlists).
+proc read_parasitics {} {
+    upvar top_netlist top_netlist partition_spef partition_spef
+    sta::redirect_string_begin
+    if {$top_netlist eq ""} {
+        read_spef $partition_spef
+    } else {
+        upvar top_spef top_spef partitions partitions
+        read_spef $top_spef
+        foreach instance $partitions {
+            read_spef -path [get_full_name $instance] $partition_spef
+        }
+    }
+    set text [sta::redirect_string_end]
+    puts -nonewline $text
+    set unmatched [regexp -all -line {^Warning 16(48|50):} $text]
+    if {$unmatched} {
+        give_up "$unmatched parasitic pins or nets not found in the netlists"
     }
 }
+read_parasitics
 
 # constraints of the mode, with the clock tree propagated
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $sdc_file
+# a load set after the SDC has asked for an arrival is timed wrongly until the parasitics are read again
+read_parasitics
 
 # insertion delay and skew over the registers and macros of the whole hierarchy
 report_clock_latency -include_internal_latency -digits 3

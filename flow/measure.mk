@@ -44,7 +44,7 @@ measure-utilization:
 measure-flat_timing: measure-flat_views-sic_carrier measure-flat_views-crdsa_sic
 	status=0; \
 	for mode in $(MEASURE_MODES); do for corner in $(MEASURE_CORNERS); do \
-		MEASURE_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_TOP=crdsa_sic MEASURE_CLOCK_PORTS="$(call measure_clock_ports,design.json)" \
+		MEASURE_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_PLATFORM_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib MEASURE_TOP=crdsa_sic MEASURE_CLOCK_PORTS="$(call measure_clock_ports,design.json)" \
 		MEASURE_TOP_NETLIST=$(measure_flat)/crdsa_sic.v MEASURE_TOP_SPEF=$(measure_flat)/crdsa_sic_$$corner.spef \
 		MEASURE_PARTITION_NETLIST=$(measure_flat)/sic_carrier.v MEASURE_PARTITION_SPEF=$(measure_flat)/sic_carrier_$$corner.spef \
 		MEASURE_SDC=constraints/crdsa_sic.sdc sta -exit -no_init -threads $(MEASURE_THREADS) \
@@ -57,7 +57,7 @@ measure-flat_timing: measure-flat_views-sic_carrier measure-flat_views-crdsa_sic
 measure-flat_timing-sic_carrier: measure-flat_views-sic_carrier
 	status=0; \
 	for mode in $(MEASURE_MODES); do for corner in $(MEASURE_CORNERS); do \
-		MEASURE_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_CLOCK_PORTS="$(call measure_clock_ports,designs/sic_carrier.json)" \
+		MEASURE_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_PLATFORM_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib MEASURE_CLOCK_PORTS="$(call measure_clock_ports,designs/sic_carrier.json)" \
 		MEASURE_PARTITION_NETLIST=$(measure_flat)/sic_carrier.v MEASURE_PARTITION_SPEF=$(measure_flat)/sic_carrier_$$corner.spef \
 		MEASURE_SDC=constraints/sic_carrier.sdc sta -exit -no_init -threads $(MEASURE_THREADS) \
 		flow/scripts/measure_flat_timing.tcl > $(measure_build)/flat_timing_sic_carrier_$${mode}_$${corner}.log 2>&1 || status=1; \

@@ -10,17 +10,29 @@ proc give_up {reason} {
     exit 1
 }
 
-# corner views
+# Corner views: those of the flow and of sign-off, which take the flow platform's copies of the kit's
+# standard-cell and SRAM libraries and the kit's own only for a macro that the platform lacks. The kit's own
+# standard-cell library is a later revision (0.1.4 against 0.1.3) whose delays read about 3% longer: on run
+# R8's partition it gave +0.056 ns of setup where sign-off gave +0.096 ns on the same extraction.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+if {![info exists ::env(MEASURE_PLATFORM_LIB)] || ![file isdirectory $::env(MEASURE_PLATFORM_LIB)]} {
+    give_up "MEASURE_PLATFORM_LIB does not name the flow platform's library folder"
+}
+set platform $::env(MEASURE_PLATFORM_LIB)
 switch $corner {
     slow { set stdcell_pvt slow_1p08V_125C; set sram_pvt slow_1p08V_125C }
     fast { set stdcell_pvt fast_1p32V_m40C; set sram_pvt fast_1p32V_m55C }
     default { give_up "unknown corner $corner, expected slow or fast" }
 }
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell_pvt.lib]
+set libraries [list $platform/sg13g2_stdcell_$stdcell_pvt.lib]
 foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-    lappend libraries $kit/sg13g2_sram/lib/${macro}_$sram_pvt.lib
+    set library $platform/${macro}_$sram_pvt.lib
+    if {![file exists $library]} {
+        set library $kit/sg13g2_sram/lib/${macro}_$sram_pvt.lib
+    }
+    lappend libraries $library
 }
+puts "libraries: $libraries"
 
 # The partition's netlist is read once and linked under every instance of it in the top's netlist. Without a
 # top netlist the partition is timed alone.

@@ -101,6 +101,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_partition_antennas.tcl
 # ORD-2018, on a stale reference pin of the constraints read twice; the nets are routed in the router's
 # own order.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 0
+# the same for the post-route stage's global route, where the flow has erased GLOBAL_ROUTE_ARGS; that route
+# only makes the guides of the detailed reroute, so a gcell left over capacity goes on to the router, whose
+# violations the routing check judges
+export ECO_GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose -critical_nets_percentage 0 -allow_congestion
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_repair.tcl
 # the flow drops its own margins before routing, so the repair after routing has its own
 export ECO_HOLD_MARGIN = 0.05

@@ -55,9 +55,24 @@ proc upsize_overloaded {} {
     }
 }
 
-# repair, with only new and resized cells legalized, then every signal net routed again
-proc routed_repair {} {
+# Repair, with only new and resized cells legalized, then every signal net routed again. Rerouting only the
+# changed nets stopped on wires of untouched nets that the router could not read back (DRT-1010,
+# non-orthogonal segments), so every signal net is routed again. A global route leaves every net that has
+# wires as it is (on the release attempt's routed top it routed 0 nets, and 21,869 with no overflow once
+# the wires were removed), so the wires go first: the repair then estimates the nets that it changes on
+# fresh global routes, and the reroute reads guides made from the repaired placement.
+proc routed_repair {round} {
     set block [ord::get_db_block]
+    set count 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    source $::env(FASTROUTE_TCL)
+    global_route {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
+
     set masters [dict create]
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -82,16 +97,7 @@ proc routed_repair {} {
     }
     check_placement
     global_route -end_incremental
-
-    # Rerouting only the changed nets stopped on wires of untouched nets that the router could not read
-    # back (DRT-1010, non-orthogonal segments), so every signal net is routed again on the kept guides.
-    set count 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr count
-        }
-    }
+    orfs_write_db $::env(RESULTS_DIR)/5_2_route_repaired$round.odb
     puts "top_route_repair.tcl: $count nets routed again"
     detailed_route {*}$::all_args
 
@@ -105,9 +111,12 @@ proc routed_repair {} {
     }
 }
 
+if {[info exists ::route_repair_procs_only]} {
+    return
+}
 routed_parasitics $::env(RESULTS_DIR)/5_2_route_eco.spef
 routed_report
-routed_repair
+routed_repair 0
 
 # The full reroute changes the wires of nets that the repair judged, which left one setup miss (-0.057 ns)
 # and a buffer at 342 fF against 300 fF that only sign-off saw in run T5. The rerouted top is therefore
@@ -140,5 +149,5 @@ for {set round 1} {$round <= 3} {incr round} {
         read_spef -corner $corner [file rootname $::env(CHECK_SPEF)]_$corner.spef
     }
     routed_report
-    routed_repair
+    routed_repair $round
 }

@@ -294,3 +294,27 @@ the stage did not produce the figure.
      - -
      - -
      - :doc:`c1_ci`
+   * - R8
+     - b095f1b
+     - sic_carrier
+     - release attempt, ``make signoff`` from a clean checkout with an empty
+       ``build/``: built and signed off, SIGNOFF PASS (as R7)
+     - +0.096
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 560,033
+     - :doc:`r8_t7_release_attempt`
+   * - T7
+     - b095f1b, 42ad248 (post-route stage)
+     - crdsa_sic
+     - release attempt's top: stopped in the post-route stage's reroute;
+       taken on from global routing with the stage corrected
+     - -0.047 (first detailed route, sign-off's factors)
+     - -
+     - -0.023 (first detailed route)
+     - 0
+     - -
+     - -
+     - :doc:`r8_t7_release_attempt`

@@ -1,0 +1,123 @@
+Release attempt: partition signed off, the top stopped in its post-route stage (R8, T7)
+=======================================================================================
+
+The release was attempted as ``make signoff FLOW_CORES=8 SIGNOFF_CORES=8``
+in a fresh clone of commit b095f1b with an empty ``build/`` (started
+11:03:34 UTC). The partition was built and signed off (run R8). The top's
+build stopped in its post-route stage, so ``make signoff`` ended at
+13:25:49 with exit status 2 after it had waited for the partition's sign-off,
+and release 1.0 was not made. The top was then taken on from its global
+route with the stage corrected (run T7, below).
+
+Partition (R8)
+--------------
+
+Stage times of the partition at 8 threads (``make stage-times``): synthesis
+0.8, floorplan 0.4, placement 5.8, clock tree 2.2, routing 23.4 and finishing
+2.4 minutes, 35.0 in all; its views followed, and its whole
+``signoff run signoff/sic_carrier.toml --record`` (6 cores) ran from 11:42 to
+13:25 beside the top's build::
+
+    PASS  slack        78 of 78 items passed, 2292 s
+    PASS  lvs          10 of 10 items passed, 2355 s
+    PASS  bench        15 of 15 items passed, 3565 s
+    PASS  gatesim      24 of 24 items passed, 4123 s
+    PASS  mutants      2 of 2 items passed, 4783 s
+    PASS  drc          3 of 3 items passed, 6166 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS sic_carrier: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The clean build reproduces run R7 figure for figure: the 18 figures that
+``--record`` wrote to ``runs/signoff.csv`` are those of R7 (setup +0.0961 ns,
+hold +0.0789 ns, 560,033 um2 of cells, 28.85 mW, 33,462 cells after
+synthesis), mutants 26 of 30 (86.7%) and 16 of 20 in control with the same
+eight survivors, lines 99.2% and branches 98.6%, IR drop 0.070%, DRC 0.
+
+Flat timing of the partition alone by the corrected method (netlist with its
+71 antenna diodes, sign-off's extraction per corner; ``make
+measure-flat_timing-sic_carrier`` on R8's database) first read setup 0.04 ns
+below sign-off's on the same extraction. The script read the kit's own
+standard-cell library, revision 0.1.4, where the flow and sign-off time with
+the flow platform's copy, revision 0.1.3, whose delays are about 3% shorter.
+With the platform's libraries (commit 3bbd233) the two agree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session on R8's partition
+     - kit's library (0.1.4)
+     - platform's library (0.1.3)
+     - sign-off (R8)
+   * - func, slow (worst of setup and hold)
+     - +0.056 ns
+     - +0.095 ns
+     - +0.096 ns
+   * - func, fast (worst of setup and hold)
+     - +0.054 ns
+     - +0.079 ns
+     - +0.079 ns
+   * - shift and capture, slow and fast
+     - +0.203 and +0.054 ns
+     - not run again
+     - +0.234 and +0.079 ns (hold; setup +2.261 ns)
+
+Top: where the release stopped
+------------------------------
+
+The top's stages through the clock tree took 23.6 minutes at 8 threads
+(synthesis 0.4, floorplan 0.3, placement 4.4, clock tree 18.5) and global
+routing with its repair 21.3 minutes. The routing
+stage ran 38.8 minutes until it stopped: the flow's detailed route (18.1
+minutes), three antenna rounds (37 diodes) and the post-route stage's first
+repair and reroute. The post-route stage judged the routed top on
+per-corner extractions with sign-off's capacitance factors for the first
+time (T6's stage, on the nominal extraction, had read +0.001 ns of hold and
++0.282 ns of setup on its first detailed route)::
+
+    top_route_repair.tcl: worst hold slack -0.023 ns, worst setup slack -0.047 ns, 0 slew and 1 capacitance misses after routing
+    top_route_repair.tcl: output453 from sg13g2_buf_1 to sg13g2_buf_4, over its capacitance limit
+    top_route_repair.tcl: 21656 nets routed again
+    Error: smp0_valid 1 pin not visited #guides = 17
+    ...
+    Error: checkConnectivity break, net smp0_valid
+    Command terminated by signal 11
+
+Repair resized three cells for setup, inserted five buffers for slew and
+capacitance and three for hold, and detailed placement legalized the new and
+resized cells. The reroute of every signal net then found 11 nets with a pin
+not visited, each a net of a resized or
+moved cell (the smp0_valid input buffer ``input269`` and its load, the nand
+``u_sample_stage/_1201_`` on three nets, the a21oi ``_1547_`` on three,
+``_1290_``, and ``u_clean_merge/_6063_``), and the router crashed.
+
+A global route leaves every net that has wires as it is, measured on the
+release attempt's routed top (``5_2_route_unrepaired.odb``): on the routed
+database it routed 0 nets; once the signal wires were removed it routed all
+21,869 with no overflow.
+
+Top: taken on from global routing (T7)
+--------------------------------------
+
+Run T7 is the release attempt's top from its global route on (its
+``5_1_grt.odb``, unchanged inputs), in a second clone, at 8 threads, to try
+corrections of the post-route stage:
+
+1. A full global route after the incremental one, with the wires still in
+   place (and the stage's own removal of the wires after it), routed only
+   the 226 nets without wires and stopped on one overflowed gcell of
+   Metal2 (GRT-0116).
+2. The wires removed, then the full global route, after the incremental
+   route and before the reroute: all 21,882 nets routed globally, and the
+   reroute stopped on the same 11 nets with a pin not visited after its
+   first iteration. So the guides were not the cause.
+3. The wires removed and every signal net routed globally before the
+   repair, so that the repair and the incremental route after it work on
+   fresh global routes of every net, and the repaired database written
+   before the reroute (commit 42ad248). Started from the same routed
+   database after the flow's detailed route (``5_2_route_unrepaired.odb``),
+   the repair inserted 6 buffers for slew and capacitance and 9 for hold,
+   resized 3 cells for setup and upsized ``output453``, and the reroute went
+   past its first iteration with no pin left unvisited.
+
+Why the in-session reroute lost those 11 pins after an incremental route on
+the routes restored from the routed database was not traced further.

@@ -369,6 +369,16 @@ slow and fast corners only. ``make check-views`` passes on the views of run
 T6 at both levels, with 2,316 arcs of the partition and 3,630 of the top
 judged against the port budgets.
 
+The flat columns below are those of run T6, taken by the earlier method of
+``make measure-flat_timing``, which read the flow's netlists without the
+antenna diodes (so the timer took those nets without their resistance), the
+flow's nominal extraction and the kit's later standard-cell library. They
+are kept as measured and are not hand-off figures. By the corrected method
+(each level's netlist with its diodes, sign-off's extraction per corner and
+the flow's libraries) the partition alone reads +0.095 ns setup and +0.079 ns
+hold in func, against sign-off's +0.096 and +0.079 ns (run R8); the whole
+hierarchy has not been measured by it yet.
+
 Worst slack per mode and corner, in ns:
 
 .. list-table::
@@ -606,22 +616,26 @@ are open on the runs named.
      - Run
      - Figure
    * - mutants of the top's testbench
-     - B4
-     - 22 of 30 caught, against 26. The test-mode reset check now steps all
-       four carriers, which catches one more on sign-off's mutated bench
-       (23 of 30 expected), but no run has measured it yet.
+     - T6
+     - 23 of 30 caught, against 26; the seven survivors and the reasoning for
+       each are in ``signoff/pending``.
    * - capacitance at the top
      - T6
      - two port buffers on long wires over 300 fF at the slow corner,
        ``output453/X`` (``smp1_ready``) at 341.9 fF and ``input207/X`` at
-       334.1 fF. The post-route stage now upsizes such buffers, which has not
-       been run in a build.
-   * - flat timing, hold
-     - T6
-     - -0.014 ns (func and mbist, fast) and -0.017 ns (shift and capture,
-       fast)
+       334.1 fF. The post-route stage now upsizes such buffers; in run T7 it
+       took ``output453`` from ``sg13g2_buf_1`` to ``sg13g2_buf_4``.
+   * - flat timing
+     - T6, R8
+     - not measured on the whole hierarchy by the corrected method (see
+       Hand-off analyses).
    * - DRC at the top
      - T6 and T5
      - not judged. The DRC check of T6's sign-off was still running. T5's
        DRC run finished seven of nine decks with no marker and left two extra
        decks unfinished.
+   * - release 1.0
+     - R8, T7
+     - not made. The first ``make signoff`` from a clean checkout signed the
+       partition off and stopped in the top's post-route stage, which is
+       corrected since.

@@ -121,3 +121,53 @@ corrections of the post-route stage:
 
 Why the in-session reroute lost those 11 pins after an incremental route on
 the routes restored from the routed database was not traced further.
+
+The stage of commit 42ad248, started from the routed database after the
+flow's detailed route, then went through its three rounds in 82.6 minutes at
+8 threads (figures from the stage's own checks, each on per-corner
+extractions with sign-off's capacitance factors):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Judged on
+     - Hold
+     - Setup
+     - Slew, capacitance misses
+     - Repair that followed
+   * - the flow's detailed route
+     - -0.023 ns
+     - -0.047 ns
+     - 0, 1
+     - ``output453`` to ``buf_4``; 3 cells resized, 6 buffers for slew and
+       capacitance, 9 hold buffers; 231 diodes in the antenna rounds
+   * - after the first reroute (round 1)
+     - -0.012 ns
+     - +0.135 ns
+     - 0, 1
+     - ``wire11156`` to ``buf_4``; 4 resized, 19 buffers, 6 hold buffers;
+       57 diodes
+   * - after the second (round 2)
+     - +0.013 ns
+     - -0.057 ns
+     - 1, 0
+     - 7 resized, 1 buffer, 4 hold buffers; 45 diodes
+   * - after the third (round 3)
+     - 0.000 ns
+     - +0.171 ns
+     - 0, 0
+     - none (clean)
+
+The rounds do not converge on their own: each reroute of every signal net
+moves the slack of the thin paths by tenths of a nanosecond. In round 2 the
+setup miss was ``cln_ready`` to ``u_clean_merge/cln_data[24]``, through
+the buf_1 ``fanout11173`` (8 loads, 0.111 pF, 0.70 ns slew) that the stage's
+``repair_design`` had added after the setup repair, and the slew miss was
+the queue macro's ``A_DIN[8]`` at 0.608 ns against 0.595 ns behind the buf_1
+``wire11155`` (0.072 pF), which ``repair_design`` does not take up on its own
+estimate. The hold misses of rounds 1 and 3 are the sample inputs'
+``u_sample_stage/skid_data`` flops under ``test_clk`` at the fast corner.
+Two changes follow from these paths: the stage repairs setup again after
+``repair_design``, and the upsizing of an overloaded buffer also takes the
+driver of a pin over its slew limit (on round 2's database it takes
+``wire11155``).

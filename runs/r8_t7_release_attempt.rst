@@ -167,7 +167,12 @@ the queue macro's ``A_DIN[8]`` at 0.608 ns against 0.595 ns behind the buf_1
 ``wire11155`` (0.072 pF), which ``repair_design`` does not take up on its own
 estimate. The hold misses of rounds 1 and 3 are the sample inputs'
 ``u_sample_stage/skid_data`` flops under ``test_clk`` at the fast corner.
-Two changes follow from these paths: the stage repairs setup again after
-``repair_design``, and the upsizing of an overloaded buffer also takes the
-driver of a pin over its slew limit (on round 2's database it takes
-``wire11155``).
+The upsizing of an overloaded buffer now also takes the driver of a pin
+over its slew limit (on round 2's database it takes ``wire11155``). A second
+setup repair after ``repair_design`` was tried on the same database and
+found no endpoint within its 0.3 ns margin in rounds 0 and 1, so the
+``cln_ready`` path lost its slack in the reroute and not in the repair's
+estimate; that change was dropped. The path from ``cln_ready`` runs through
+a buffer tree of ``buf_1`` and ``buf_2`` cells with slews up to 0.70 ns, and
+its capture flop's clock arrives 0.35 ns before the reference register of
+the port's input delay, so any reroute moves it by tenths of a nanosecond.

@@ -32,27 +32,48 @@ proc routed_report {} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# A buffer over its capacitance limit on the extracted wires takes the next stronger buffer. repair_design
-# judges its own estimate of such a net and left output453, a buf_1 1.6 mm from its port smp1_ready, at
-# 0.31 pF against 0.30 pF through two rounds of run T6.
-proc upsize_overloaded {} {
+# A buffer that drives a pin over its slew limit or is over its capacitance limit on the extracted wires
+# takes the next stronger buffer. repair_design judges its own estimate of such a net: it left output453, a
+# buf_1 1.6 mm from its port smp1_ready, at 0.31 pF against 0.30 pF through two rounds of run T6, and in
+# run T7 the queue macro's A_DIN[8] at 0.608 ns against 0.595 ns behind the buf_1 wire11155 (0.072 pF).
+proc upsize_overloaded {{apply 1}} {
     set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
     sta::redirect_string_begin
-    report_check_types -max_capacitance -violators
+    report_check_types -max_slew -max_capacitance -violators
     set text [sta::redirect_string_end]
+    set drivers {}
     foreach line [split $text \n] {
-        if {![regexp {^(\S+)/(\w+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name pin]} {
+        if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
             continue
         }
+        set pin [get_pins -quiet $name]
+        set net [expr {$pin ne "" ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet -of_objects [get_ports -quiet $name]]}]
+        if {$net eq ""} {
+            puts "top_route_repair.tcl: no net found for $name, left to repair_design"
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set cell [get_full_name [get_cells -of_objects $driver]]
+            if {$cell ni $drivers} {
+                lappend drivers $cell
+            }
+        }
+    }
+    set upsized {}
+    foreach name $drivers {
         set cell [get_cells $name]
         set master [get_property $cell ref_name]
         if {![dict exists $stronger $master]} {
-            puts "top_route_repair.tcl: $name ($master) is over its capacitance limit and left to repair_design"
+            puts "top_route_repair.tcl: $name ($master) drives a slew or capacitance miss and is left to repair_design"
             continue
         }
-        replace_cell $cell [dict get $stronger $master]
-        puts "top_route_repair.tcl: $name from $master to [dict get $stronger $master], over its capacitance limit"
+        if {$apply} {
+            replace_cell $cell [dict get $stronger $master]
+        }
+        lappend upsized $name
+        puts "top_route_repair.tcl: $name from $master to [dict get $stronger $master], behind a slew or capacitance miss"
     }
+    return $upsized
 }
 
 # Repair, with only new and resized cells legalized, then every signal net routed again. Rerouting only the

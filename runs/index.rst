@@ -310,11 +310,12 @@ the stage did not produce the figure.
      - b095f1b, 42ad248 (post-route stage)
      - crdsa_sic
      - release attempt's top: stopped in the post-route stage's reroute;
-       taken on from global routing with the stage corrected
-     - -0.047 (first detailed route, sign-off's factors)
-     - -
-     - -0.023 (first detailed route)
+       taken on from global routing with the stage corrected, GDS; partial
+       sign-off (21 checks pass, no DRC); flat timing passes
+     - +0.171 (sign-off)
      - 0
-     - -
-     - -
+     - +0.075 (sign-off)
+     - 0
+     - not run (router 0)
+     - 387,220
      - :doc:`r8_t7_release_attempt`

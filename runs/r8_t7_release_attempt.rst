@@ -176,3 +176,116 @@ estimate; that change was dropped. The path from ``cln_ready`` runs through
 a buffer tree of ``buf_1`` and ``buf_2`` cells with slews up to 0.70 ns, and
 its capture flop's clock arrives 0.35 ns before the reference register of
 the port's input delay, so any reroute moves it by tenths of a nanosecond.
+
+Finishing took 14.5 minutes at 6 threads (fill, final report with the
+flow's IR figure of 0.44%, GDS merge).
+
+.. image:: images/t7_crdsa_sic_routed.png
+   :width: 640
+
+The routed top of T7, like T6's: the scheduler's logic between the
+partitions by the tables.
+
+Sign-off of T7 (partial)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/crdsa_sic.toml`` with every check that reads the
+layout but DRC, in the second clone at commit 42ad248 (6 cores; the
+partition's report of run R8 for ``levels``; the clone has no lock beside
+it, so ``lock`` was not compared). Bench, coverage, mutants, gate-level
+simulation, RTL and power read the RTL and bench of run T6 and were not run
+again; DRC was not run, because its decks take over two hours on the top.
+So T7 is not signed off::
+
+    PASS  antenna      1 of 1 items passed, 300 s
+    PASS  crossings    17 of 17 items passed, 463 s
+    PASS  parasitics   3 of 3 items passed, 642 s
+    PASS  electrical   37 of 37 items passed, 643 s
+    PASS  slack        78 of 78 items passed, 649 s
+    PASS  routing      6 of 6 items passed, 1221 s
+    PASS  ir           2 of 2 items passed, 1593 s
+    PASS  lvs          11 of 11 items passed, 2175 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PARTIAL crdsa_sic (not signed off): 21 passed; not applicable: lock; not run: bench, coverage, mutants, gatesim, rtl, frozen, power, drc, rebuilt, goals, faults, record
+
+Sign-off's figures: setup +0.171 ns (func, slow), hold +0.075 ns (capture,
+fast), 0 router violations, IR drop 0.44% (5.33 mV), 387,220 um2 of cells in
+23,053 placed instances, register clock latency 5.069 ns and skew 0.595 ns
+(the top's own registers, slow corner). Electrical passes all 37 items, where
+T6 kept two port buffers over 300 fF.
+
+Flat timing of T7 by the corrected method
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The steps of ``make measure-flat_timing`` run by hand on T7's final
+database (top netlist with its 1,470 antenna cells from
+``flat_timing_views.tcl``, T7's sign-off SPEFs with the divider copied as
+``/``, R8's partition netlist and SPEFs, the flow's libraries). Every
+session passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Slow
+     - Fast
+     - Worst path at the fast corner
+   * - func and mbist
+     - +0.171 ns
+     - +0.079 ns
+     - ``u_part1/u_store/port_data[61]`` to ``u_part1/u_symbols/g_chain[3].link[149]``
+   * - shift and capture
+     - +0.232 ns
+     - +0.066 ns
+     - ``smp0_data[2]`` to ``u_sample_stage/skid_data[2]``
+
+At the slow corner the worst func path is inside the top,
+``u_clean_merge/head_valid[0]`` to ``u_clean_merge/cln_data[1]``. T6's two
+fast-corner misses by the earlier method (``tms`` to ``u_tap/state[12]``,
+``smp2_data[1]`` to ``u_sample_stage/skid_data[33]``) are on a different
+layout and were not traced here; on T7 the worst TAP input path in func
+reads +0.087 ns (``tdi`` to ``u_tap/data_shift[34]``) and the sample inputs'
+worst is the +0.066 ns above.
+
+Closure by class
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - T5
+     - T6
+     - T7 (partial sign-off)
+   * - mutants caught, top / partition (bars 26 of 30 / 85%)
+     - 23 / 23 of 30 (26 with the extra bench)
+     - 23 / 26 of 30
+     - not run / 26 of 30 (R8)
+   * - routing: minimum-area misses
+     - 0
+     - 0
+     - 0 (routing passes)
+   * - electrical: failed items (pins)
+     - 9
+     - 8 (2 pins)
+     - 0
+   * - crossings: unlisted
+     - 0
+     - 0
+     - 0
+   * - DRC markers of the top
+     - not finished
+     - not finished
+     - not run
+   * - antenna nets
+     - 1
+     - 0
+     - 0
+   * - setup and hold items below zero
+     - 2
+     - 0
+     - 0
+   * - flat timing, worst session
+     - -0.475 ns
+     - -0.017 ns (earlier method)
+     - +0.066 ns (corrected method)

@@ -247,6 +247,32 @@ layout and were not traced here; on T7 the worst TAP input path in func
 reads +0.087 ns (``tdi`` to ``u_tap/data_shift[34]``) and the sample inputs'
 worst is the +0.066 ns above.
 
+Measurements on T7
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T6
+     - T7 (and R8 for the partition)
+   * - top hold buffers (``make measure-hold_buffers MEASURE_LEVEL=crdsa_sic``)
+     - 0.81%
+     - 0.85%
+   * - partition hold buffers and utilization (``make measure-hold_buffers``,
+       ``make measure-utilization``)
+     - 0.38%, 53.8% (R5)
+     - 0.38%, 53.8% (R8)
+   * - scan shift of the routed top (``make scan-crdsa_sic``)
+     - 16 of 16 chains, 1,186 to 1,188 flops
+     - 16 of 16 chains, 1,186 to 1,188 flops (0.17%), SCAN PASS
+   * - top IR drop (sign-off ``ir``)
+     - 0.40% VDD, 0.44% VSS
+     - 0.44% (5.33 mV)
+
+Not run on T7: the pattern replay, the view check, the clock report, the
+flat IR drop and the scan-shift power.
+
 Closure by class
 ----------------
 

@@ -168,9 +168,14 @@ the queue macro's ``A_DIN[8]`` at 0.608 ns against 0.595 ns behind the buf_1
 estimate. The hold misses of rounds 1 and 3 are the sample inputs'
 ``u_sample_stage/skid_data`` flops under ``test_clk`` at the fast corner.
 The upsizing of an overloaded buffer now also takes the driver of a pin
-over its slew limit (on round 2's database it takes ``wire11155``). A second
-setup repair after ``repair_design`` was tried on the same database and
-found no endpoint within its 0.3 ns margin in rounds 0 and 1, so the
+over its slew limit (commit 3fcdabb). The stage of that commit, started again
+from the same routed database after the flow's detailed route (a trial, 110
+minutes at 8 threads beside other runs), went through the same first two
+rounds, took ``wire11155`` from ``buf_1`` to ``buf_4`` in its third repair
+and ended clean at its third check: hold 0.000 ns, setup +0.195 ns, no slew
+or capacitance miss. The trial also held a second setup repair after
+``repair_design``, which found no endpoint within its 0.3 ns margin in any
+round, so the
 ``cln_ready`` path lost its slack in the reroute and not in the repair's
 estimate; that change was dropped. The path from ``cln_ready`` runs through
 a buffer tree of ``buf_1`` and ``buf_2`` cells with slews up to 0.70 ns, and

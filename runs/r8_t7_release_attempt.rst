@@ -274,9 +274,12 @@ Measurements on T7
    * - top IR drop (sign-off ``ir``)
      - 0.40% VDD, 0.44% VSS
      - 0.44% (5.33 mV)
+   * - flat IR drop (``make measure-ir_flat``, R8's partition)
+     - 0.64% VDD, 0.79% VSS
+     - 0.65% VDD, 0.80% VSS (0.99% at 1.25 times the load)
 
-Not run on T7: the pattern replay, the view check, the clock report, the
-flat IR drop and the scan-shift power.
+Not run on T7: the pattern replay, the view check, the clock report and the
+scan-shift power.
 
 Closure by class
 ----------------

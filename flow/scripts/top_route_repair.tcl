@@ -82,8 +82,20 @@ proc upsize_overloaded {{apply 1}} {
 # wires as it is (on the release attempt's routed top it routed 0 nets, and 21,869 with no overflow once
 # the wires were removed), so the wires go first: the repair then estimates the nets that it changes on
 # fresh global routes, and the reroute reads guides made from the repaired placement.
+#
+# The repairs judge the fresh global routes: without estimate_parasitics every repair of run T8 printed
+# EST-0027 and worked on wire-load models, found 36 to 39 capacitance misses a round that the extraction
+# did not have, and split a fanout with a buf_1 that, routed, drove 0.249 pF at a 1.57 ns slew (setup
+# -0.793 ns after the third round). The upsizing judges the extraction, so it comes before the wires go.
 proc routed_repair {round} {
     set block [ord::get_db_block]
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set masters $inst [[$inst getMaster] getName]
+        }
+    }
+    upsize_overloaded
     set count 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -93,15 +105,9 @@ proc routed_repair {round} {
     }
     source $::env(FASTROUTE_TCL)
     global_route {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
+    estimate_parasitics -global_routing
 
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            dict set masters $inst [[$inst getMaster] getName]
-        }
-    }
     global_route -start_incremental
-    upsize_overloaded
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

@@ -606,8 +606,8 @@ and are estimates.
 Open items
 ----------
 
-The partition is signed off (run R7). The top is not, and the items below
-are open on the runs named.
+The partition is signed off (runs R7, R8 and R9, the last two from clean
+checkouts). The top is not, and the items below are open on the runs named.
 
 .. list-table::
    :header-rows: 1
@@ -615,27 +615,32 @@ are open on the runs named.
    * - Item
      - Run
      - Figure
+   * - setup at the top
+     - T8
+     - -0.800 ns at the slow corner in func and mbist, 54 endpoints, from
+       ``cln_ready`` to ``u_clean_merge/cln_data`` and ``cln_tag``, through a
+       ``buf_1`` (``fanout11189``) that the post-route stage's repair
+       inserted on wire-load models and that drives 0.249 pF once routed.
+       The stage now estimates parasitics from its global route before it
+       repairs; run T7 passed with +0.171 ns.
+   * - capacitance at the top
+     - T8
+     - ``input207/X`` at 312.7 fF against 300 fF at the slow corner (T7:
+       none over).
    * - mutants of the top's testbench
      - T6
      - 23 of 30 caught, against 26; the seven survivors and the reasoning for
        each are in ``signoff/pending``.
-   * - capacitance at the top
-     - T6
-     - two port buffers on long wires over 300 fF at the slow corner,
-       ``output453/X`` (``smp1_ready``) at 341.9 fF and ``input207/X`` at
-       334.1 fF. The post-route stage now upsizes such buffers; in run T7 it
-       took ``output453`` from ``sg13g2_buf_1`` to ``sg13g2_buf_4``.
    * - flat timing
-     - T6, R8
-     - not measured on the whole hierarchy by the corrected method (see
-       Hand-off analyses).
+     - T8, T7
+     - -0.906 ns in func and mbist at the slow corner on T8 (the setup miss
+       above); every session passed on T7 (+0.066 ns at worst).
    * - DRC at the top
-     - T6 and T5
-     - not judged. The DRC check of T6's sign-off was still running. T5's
-       DRC run finished seven of nine decks with no marker and left two extra
-       decks unfinished.
+     - T8
+     - not judged when this was written: the DRC check of T8's sign-off was
+       still running. T5's DRC run finished seven of nine decks with no
+       marker and left two extra decks unfinished.
    * - release 1.0
-     - R8, T7
-     - not made. The first ``make signoff`` from a clean checkout signed the
-       partition off and stopped in the top's post-route stage, which is
-       corrected since.
+     - R9, T8
+     - not made. The second ``make signoff`` from a clean checkout signed the
+       partition off again and failed at the top on setup and capacitance.

@@ -319,3 +319,29 @@ the stage did not produce the figure.
      - not run (router 0)
      - 387,220
      - :doc:`r8_t7_release_attempt`
+   * - R9
+     - c042ae1
+     - sic_carrier
+     - second release attempt, ``make signoff`` from a clean checkout with an
+       empty ``build/``: built and signed off, SIGNOFF PASS (as R8, bit for
+       bit)
+     - +0.096
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 560,033
+     - :doc:`r9_t8_release_attempt`
+   * - T8
+     - c042ae1
+     - crdsa_sic
+     - second release attempt's top: GDS through the post-route stage, whose
+       third check still misses setup; whole sign-off fails on slack and
+       electrical
+     - -0.800 (sign-off)
+     - -20.85
+     - +0.078 (sign-off)
+     - 0
+     - running (router 0)
+     - see record
+     - :doc:`r9_t8_release_attempt`

@@ -254,12 +254,27 @@ started at 23:12 from T8's database as the flow's detailed route left it
 top's sign-off. Its first repair printed no ``EST-0027`` and, on the
 estimates from the global route, found 1 setup endpoint, 2 slew, 2 fanout
 and 3 capacitance misses (T8's first repair, on wire-load models: 3, 7, 2
-and 36), and inserted 4 buffers in 7 nets (T8: 6 in 45). Its checks after
-each reroute had not been reached when this was written.
+and 36), and inserted 4 buffers in 7 nets (T8: 6 in 45). Its check after the
+first reroute still missed::
 
-Commit 4ae9197 holds the change, and moves the upsizing of overloaded
-drivers ahead of the removal of the wires, so that it reads the extraction
-and not the global route's estimate; that order was not part of the trial.
+    top_route_repair.tcl: round 1, hold -0.027 setup -0.268 slew 1 capacitance 1
+
+The setup misses are the same ``cln_ready`` paths (``cln_data[18]``
+-0.27 ns, ``cln_data[24]`` -0.24 ns, ``cln_tag[8]`` -0.03 ns), the hold
+misses three AHB-Lite registers (``u_ahb_regs/state[0]`` -0.03 ns), and the
+slew and capacitance miss is ``output453/X`` (0.50 pF, 3.18 ns). On the
+global route's estimate ``output453`` was under its limit, so the upsizing,
+which in this trial still read the estimate, left it at ``buf_1``; the
+extraction of the unrepaired database had it over (the stage's first
+check, one capacitance miss). So the estimate alone does not make the
+rounds converge: the global route's estimate of the long nets runs well
+below their extraction after the reroute. The trial was stopped after that
+check.
+
+Commit 4ae9197 holds the estimate and also moves the upsizing of overloaded
+drivers ahead of the removal of the wires, so that it reads the extraction.
+A second trial with that commit's stage, from the same database at 4
+threads, was started at 00:10.
 
 Closure by class
 ----------------

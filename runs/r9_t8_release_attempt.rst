@@ -240,9 +240,21 @@ when this was written:
        capture: +0.232 ns slow, +0.078 ns fast. The slow misses are the
        ``cln_ready`` paths of sign-off's setup miss, which read 0.106 ns
        worse flat; that difference was not traced
-   * - scan-shift power, flat IR, hold buffers, clock report, view check,
-       pattern replay, stage times
-     - still running or not yet started
+   * - scan-shift power of ``u_part0`` (``make measure-scan_power``)
+     - 22.10 mW in shift against 31.10 mW at the workload, over the
+       script's own windows, PASS (as run R5)
+   * - whole-grid IR drop, flat (``make measure-ir_flat``)
+     - 0.65% VDD, 0.78% VSS (at most 1.6%), PASS
+   * - hold-buffer area (``make measure-hold_buffers``)
+     - partition 0.38%, top 0.83% (under 10%), PASS
+   * - view check (``make check-views``)
+     - partition PASS; top FAIL on one item of 3,630 arcs: the top's
+       Liberty setup arc of ``cln_ready`` (0.372 ns in func and mbist at the
+       slow corner) cannot be held to its budget, since the port's internal
+       insertion spans 2.503 to 4.636 ns, which is the setup miss above as
+       the view gives it
+   * - pattern replay, clock report, stage times
+     - still running or not yet started when this was written
 
 Trial of the corrected stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -251,8 +251,9 @@ when this was written:
      - partition PASS; top FAIL on one item of 3,630 arcs: the top's
        Liberty setup arc of ``cln_ready`` (0.372 ns in func and mbist at the
        slow corner) cannot be held to its budget, since the port's internal
-       insertion spans 2.503 to 4.636 ns, which is the setup miss above as
-       the view gives it
+       insertion spans 2.503 to 4.636 ns. It is the input whose setup
+       sign-off fails; on T6's views the check passed, and the arc was not
+       traced further
    * - pattern replay, clock report, stage times
      - still running or not yet started when this was written
 

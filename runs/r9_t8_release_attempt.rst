@@ -163,9 +163,10 @@ finished when this was written::
     PASS  lvs          11 of 11 items passed, 3454 s
 
 Lock, design, size, structure and equiv passed in the first minute. Mutants
-and DRC were still running: the DRC check had started four of the kit's
-extra decks (``extra0`` to ``extra4``, each in its own KLayout process of 2
-to 4 GB after 15 minutes).
+and DRC were still running at 01:14. The DRC check's decks that had
+finished by then each report 0 markers: the main front-end and back-end
+decks, the well deck and the extra decks 1, 2 and 5; extra decks 0 and 4
+were still running (each in its own KLayout process of 2 to 4 GB).
 
 Worst slack of each timing session, from sign-off's own tables, in ns:
 
@@ -287,7 +288,23 @@ check.
 Commit 4ae9197 holds the estimate and also moves the upsizing of overloaded
 drivers ahead of the removal of the wires, so that it reads the extraction.
 A second trial with that commit's stage, from the same database at 4
-threads, was started at 00:10.
+threads, was started at 00:10. Its upsizing, now on the extraction, took
+``output453`` from ``buf_1`` to ``buf_4`` as T8's had, and its check after
+the first reroute read::
+
+    top_route_repair.tcl: round 1, hold -0.025 setup -0.225 slew 0 capacitance 0
+
+with the same ``cln_ready`` paths short (``cln_data[18]`` -0.23 ns,
+``cln_data[24]`` -0.12 ns) and the same AHB-Lite registers' hold
+(``u_ahb_regs/state[0]`` -0.03 ns at the fast corner). Two attempts at the
+stage's convergence (the estimate, then the estimate with the upsizing on
+the extraction) have so far missed after one reroute. What the rounds keep
+missing is one input path whose slack moves by tenths of a nanosecond with
+each full reroute of every signal net; the repair that the kit's notes
+describe for a routed block keeps the wires of untouched nets and reroutes
+only the nets whose pins changed, which the stage gave up after the
+router stopped on wires it could not read back (DRT-1010) and, in the first
+release attempt, on pins not visited.
 
 Closure by class
 ----------------

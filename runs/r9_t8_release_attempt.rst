@@ -300,8 +300,8 @@ with the same ``cln_ready`` paths short (``cln_data[18]`` -0.23 ns,
 stage's convergence (the estimate, then the estimate with the upsizing on
 the extraction) have so far missed after one reroute. What the rounds keep
 missing is one input path whose slack moves by tenths of a nanosecond with
-each full reroute of every signal net; the repair that the kit's notes
-describe for a routed block keeps the wires of untouched nets and reroutes
+each full reroute of every signal net; the usual ECO on a routed block
+keeps the wires of untouched nets and reroutes
 only the nets whose pins changed, which the stage gave up after the
 router stopped on wires it could not read back (DRT-1010) and, in the first
 release attempt, on pins not visited.

@@ -222,8 +222,7 @@ Measurements on T8
 ~~~~~~~~~~~~~~~~~~
 
 From ``build/signoff/measure.log`` of the run (the measurements that
-``make signoff`` runs beside the top's sign-off), as far as they had come
-when this was written:
+``make signoff`` runs beside the top's sign-off), all finished by 01:37:
 
 .. list-table::
    :header-rows: 1
@@ -255,8 +254,15 @@ when this was written:
        insertion spans 2.503 to 4.636 ns. It is the input whose setup
        sign-off fails; on T6's views the check passed, and the arc was not
        traced further
-   * - pattern replay, clock report, stage times
-     - still running or not yet started when this was written
+   * - pattern replay of the routed netlists (``make patterns``)
+     - chain test 58,060 bits, capture 67,292 bits and memory BIST through
+       the TAP 69 bits compared, no mismatch; BIST done, fail bits 0x00000,
+       10,253 cycles; IDCODE 0x1C0D5001; PATTERNS PASS
+   * - partition clock report (``make clocks-sic_carrier``)
+     - mean register insertion 1.785, 1.136 and 0.773 ns at the slow,
+       typical and fast corners, as run R5
+   * - stage times (``make stage-times``)
+     - partition 46.6 minutes, top 171.9 minutes at 8 threads
 
 Trial of the corrected stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

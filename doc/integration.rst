@@ -637,9 +637,9 @@ checkouts). The top is not, and the items below are open on the runs named.
        above); every session passed on T7 (+0.066 ns at worst).
    * - DRC at the top
      - T8
-     - not judged when this was written: the DRC check of T8's sign-off was
-       still running. T5's DRC run finished seven of nine decks with no
-       marker and left two extra decks unfinished.
+     - not judged: the DRC check of T8's sign-off had finished seven of nine
+       decks with 0 markers when the run was left unfinished; T5 also left two
+       extra decks unfinished.
    * - release 1.0
      - R9, T8
      - not made. The second ``make signoff`` from a clean checkout signed the

@@ -342,6 +342,6 @@ the stage did not produce the figure.
      - -20.85
      - +0.078 (sign-off)
      - 0
-     - running (router 0)
+     - not finished, 7 of 9 decks 0 (router 0)
      - see record
      - :doc:`r9_t8_release_attempt`

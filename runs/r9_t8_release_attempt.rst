@@ -163,10 +163,18 @@ finished when this was written::
     PASS  lvs          11 of 11 items passed, 3454 s
 
 Lock, design, size, structure and equiv passed in the first minute. Mutants
-and DRC were still running at 01:14. The DRC check's decks that had
-finished by then each report 0 markers: the main front-end and back-end
-decks, the well deck and the extra decks 1, 2 and 5; extra decks 0 and 4
-were still running (each in its own KLayout process of 2 to 4 GB).
+and DRC were still running at 02:02, when the session's time ran out and
+the run was left unfinished, so T8's sign-off has no verdict and no report.
+The DRC check's decks that had finished each report 0 markers: the main
+front-end and back-end decks, the well deck and the extra decks 1, 2, 3 and
+5 (seven of nine); extra decks 0 and 4 had run 2 hours 27 minutes, each in
+its own KLayout process of 2 to 4 GB; on T5 too two extra decks did not
+finish. The mutants check's table had its draw over all modules
+complete: 23 of 30 caught, one set aside, and the seven survivors of run T6
+(``u_tap.shadow_cycles[1]``, the slot-state row clear's end test, the
+counter saturation, the burst receiver's ``malformed``, the correlator's
+``product_valid`` reset, a partition's reset synchronizer first stage and
+the queue's read enable); its control draw was still running.
 
 Worst slack of each timing session, from sign-off's own tables, in ns:
 
@@ -325,7 +333,7 @@ Closure by class
    * - mutants caught, top / partition (bars 26 of 30 / 85%)
      - 23 / 26 of 30
      - not run / 26 of 30 (R8)
-     - running / 26 of 30 (R9)
+     - 23 of 30 (the draw over all modules) / 26 of 30 (R9)
    * - routing: minimum-area misses
      - 0
      - 0 (routing passes)
@@ -341,7 +349,7 @@ Closure by class
    * - DRC markers of the top
      - not finished
      - not run
-     - running
+     - not finished (seven decks of nine: 0 markers)
    * - antenna nets
      - 0
      - 0

@@ -76,44 +76,56 @@ proc upsize_overloaded {{apply 1}} {
     return $upsized
 }
 
-# Repair, with only new and resized cells legalized, then every signal net routed again. Rerouting only the
-# changed nets stopped on wires of untouched nets that the router could not read back (DRT-1010,
-# non-orthogonal segments), so every signal net is routed again. A global route leaves every net that has
-# wires as it is (on the release attempt's routed top it routed 0 nets, and 21,869 with no overflow once
-# the wires were removed), so the wires go first: the repair then estimates the nets that it changes on
-# fresh global routes, and the reroute reads guides made from the repaired placement.
-#
-# The repairs judge the fresh global routes: without estimate_parasitics every repair of run T8 printed
-# EST-0027 and worked on wire-load models, found 36 to 39 capacitance misses a round that the extraction
-# did not have, and split a fanout with a buf_1 that, routed, drove 0.249 pF at a 1.57 ns slew (setup
-# -0.793 ns after the third round). The upsizing judges the extraction, so it comes before the wires go.
+# The pins of every signal net, to find the nets that a repair changed.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# An engineering change on the routed top: the repairs judge the extraction, the nets that they change are
+# estimated on incremental global routes, only new and resized cells are legalized, and only the nets whose
+# pins changed or moved lose their wires and are routed again. Every other net keeps its extracted wires.
+# Run T8 destroyed every wire and routed the whole top again after each repair: each reroute moved the thin
+# paths by up to 0.8 ns (cln_ready's fanout tree; setup -0.047 ns at the first check, then +0.086, -0.079 and
+# -0.793 ns after its three reroutes), so the rounds could not converge on a change of a few cells. On T8's
+# inputs this change repairs 19 cells, routes 14 nets again and ends with hold +0.001 and setup +0.082 ns at
+# its first check (trial E1). The detailed router reads back the wires of the other nets only in the session
+# that routed them: reloaded from a database, the paths that it drew to off-grid pins with a zero extension
+# stop it with DRT-1010 (non-orthogonal wire), so this stays in the routing stage's session.
 proc routed_repair {round} {
     set block [ord::get_db_block]
-    set masters [dict create]
+    set before [dict create]
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            dict set masters $inst [[$inst getMaster] getName]
-        }
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
-    upsize_overloaded
-    set count 0
+    set pins [dict create]
     foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr count
+        if {![$net isSpecial]} {
+            dict set pins [$net getName] [net_pins $net]
         }
     }
-    source $::env(FASTROUTE_TCL)
-    global_route {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
-    estimate_parasitics -global_routing
 
     global_route -start_incremental
+    upsize_overloaded
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
+    # repair_timing takes a routed design's parasitics from its routing and the changed nets' from
+    # incremental global routes; repair_design builds its buffer trees from the global routes of the nets that
+    # it repairs, which the guides read back from the database do not connect (RSZ-0074 on a net of 8 pins),
+    # so it buffers on Steiner trees.
+    est::set_parasitics_src placement
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
     set fixed {}
     foreach inst [$block getInsts] {
-        if {[dict exists $masters $inst] && [dict get $masters $inst] eq [[$inst getMaster] getName]} {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
             lappend fixed $inst
             $inst setPlacementStatus LOCKED
         }
@@ -123,9 +135,39 @@ proc routed_repair {round} {
         $inst setPlacementStatus PLACED
     }
     check_placement
+
+    set changed {}
+    set dirty [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            lappend changed $name
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set dirty [$net getName] 1
+                }
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && (![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne [net_pins $net])} {
+            dict set dirty [$net getName] 1
+        }
+    }
+    set count 0
+    foreach name [dict keys $dirty] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
     global_route -end_incremental
     orfs_write_db $::env(RESULTS_DIR)/5_2_route_repaired$round.odb
-    puts "top_route_repair.tcl: $count nets routed again"
+    puts "top_route_repair.tcl: [llength $changed] cells changed or moved, [dict size $dirty] nets changed,\
+        $count of them lose their wires and are routed again"
     detailed_route {*}$::all_args
 
     # One round of antenna repair after the reroute left one net at a ratio of 227 against 200 in run T5,
@@ -145,11 +187,11 @@ routed_parasitics $::env(RESULTS_DIR)/5_2_route_eco.spef
 routed_report
 routed_repair 0
 
-# The full reroute changes the wires of nets that the repair judged, which left one setup miss (-0.057 ns)
-# and a buffer at 342 fF against 300 fF that only sign-off saw in run T5. The rerouted top is therefore
-# judged again from its extraction, in a session of its own that leaves this database as routed, and
-# repaired again while anything misses, twice at most. The database as finally routed is judged too, so
-# that the log gives what the stage leaves.
+# The reroute changes the wires of the nets that the repair judged on estimates, and sign-off sees a buffer
+# over its capacitance limit that the nominal extraction did not (342 fF against 300 fF in run T5). The
+# rerouted top is therefore judged again from its extraction, in a session of its own that leaves this
+# database as routed, and repaired again while anything misses, twice at most. The database as finally
+# routed is judged too, so that the log gives what the stage leaves.
 for {set round 1} {$round <= 3} {incr round} {
     orfs_write_db $::env(RESULTS_DIR)/5_2_route_round$round.odb
     set ::env(CHECK_ODB) 5_2_route_round$round.odb

@@ -345,3 +345,16 @@ the stage did not produce the figure.
      - not finished, 7 of 9 decks 0 (router 0)
      - see record
      - :doc:`r9_t8_release_attempt`
+   * - E1
+     - 5e2ad64
+     - crdsa_sic
+     - trial of the engineering-change post-route stage on T8's global route:
+       routing stage in 41 minutes, one change of 19 cells; sign-off's slack
+       and electrical checks pass on its routed database
+     - +0.065 (sign-off)
+     - 0
+     - +0.008 (sign-off)
+     - 0
+     - not run (router 0)
+     - see record
+     - :doc:`r10_t9_release`

@@ -75,3 +75,46 @@ hold is ``tms`` to ``u_tap/state[12]`` at the fast corner (+0.008 ns), an
 input referenced to a TAP register whose clock arrives 0.20 ns before the
 capturing one, the path that flat timing had missed by 0.014 ns in run T6.
 Both are thin; neither misses.
+
+Partition (R10)
+---------------
+
+Stage times of the partition at 8 threads: synthesis 1.1, floorplan 0.7,
+placement 7.2, clock tree 2.6, routing 24.8 and finishing 2.6 minutes, 39.1
+in all. The routed netlist, the DEF, the LEF and the slow Liberty view are
+those of runs R8 and R9 byte for byte. Its whole ``signoff run
+signoff/sic_carrier.toml --record`` (4 cores, beside the top's build) ended at
+06:17 after 6,117 s::
+
+    PASS  slack        78 of 78 items passed, 5092 s
+    PASS  lvs          10 of 10 items passed, 2713 s
+    PASS  drc          3 of 3 items passed, 5586 s
+    PASS  mutants      2 of 2 items passed, 6117 s
+    SIGNOFF PASS sic_carrier: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures that ``--record`` wrote to ``runs/signoff.csv`` are those
+already committed (setup +0.0961 ns, hold +0.0789 ns, 560,033 um2 of cells,
+28.848 mW, 33,462 synthesized cells).
+
+Top (T9)
+--------
+
+The top's placement, clock tree and global route are those of T7 and T8
+(``3_place.odb`` identical), and its routing stage repeated trial E1 line for
+line: the flow's detailed route (7,777 to 0 violations, 12.3 minutes), three
+antenna rounds, the first check (hold -0.023, setup -0.047 ns, one
+capacitance miss), one change of 19 cells and 14 rerouted nets, and::
+
+    top_route_repair.tcl: round 1, hold 0.001 setup 0.082 slew 0 capacitance 0
+
+The routed database is E1's (the same hash of ``5_2_route.odb``). Stage
+times at 8 threads: synthesis 0.5, floorplan 0.3, placement 4.0, clock tree
+19.3, routing 53.8 (global 19.1, detailed with the post-route stage 34.7)
+and finishing 6.0 minutes, 84.0 in all (T8: 171.9).
+
+.. image:: images/t9_crdsa_sic_routed.png
+   :width: 640
+
+The routed top of T9: the four partitions around the top's logic, the two
+256x32 SRAMs in green at the north edge of the band, the notch at the
+north-east corner.

@@ -101,14 +101,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_partition_antennas.tcl
 # ORD-2018, on a stale reference pin of the constraints read twice; the nets are routed in the router's
 # own order.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 0
-# the same for the post-route stage's global route, where the flow has erased GLOBAL_ROUTE_ARGS; that route
-# only makes the guides of the detailed reroute, so a gcell left over capacity goes on to the router, whose
-# violations the routing check judges
-export ECO_GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose -critical_nets_percentage 0 -allow_congestion
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_repair.tcl
 # the flow drops its own margins before routing, so the repair after routing has its own
 export ECO_HOLD_MARGIN = 0.05
 export ECO_SETUP_MARGIN = 0.3
+# The stage repairs again until its check reads this much setup slack. The budgets of the top's ports are
+# referenced to the register whose clock arrives at the mean of the clock's registers; timed flat, the
+# partitions' own registers move that mean 0.103 ns later than the top alone sees it (run T9: cln_ready
+# +0.065 ns at sign-off, -0.035 ns flat), so a check at 0 leaves flat timing short.
+export ECO_CHECK_SETUP = 0.15
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 40
 # decap cells break the kit's Metal1 spacing rule, so the rows are filled with plain fill cells

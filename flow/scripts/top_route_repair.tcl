@@ -190,8 +190,8 @@ routed_repair 0
 # The reroute changes the wires of the nets that the repair judged on estimates, and sign-off sees a buffer
 # over its capacitance limit that the nominal extraction did not (342 fF against 300 fF in run T5). The
 # rerouted top is therefore judged again from its extraction, in a session of its own that leaves this
-# database as routed, and repaired again while anything misses, twice at most. The database as finally
-# routed is judged too, so that the log gives what the stage leaves.
+# database as routed, and repaired again while anything misses or setup is under ECO_CHECK_SETUP, twice at
+# most. The database as finally routed is judged too, so that the log gives what the stage leaves.
 for {set round 1} {$round <= 3} {incr round} {
     orfs_write_db $::env(RESULTS_DIR)/5_2_route_round$round.odb
     set ::env(CHECK_ODB) 5_2_route_round$round.odb
@@ -206,7 +206,7 @@ for {set round 1} {$round <= 3} {incr round} {
         error "top_route_repair.tcl: unreadable check of round $round: $result"
     }
     puts "top_route_repair.tcl: round $round, $result"
-    if {$hold >= 0 && $setup >= 0 && $slew == 0 && $capacitance == 0} {
+    if {$hold >= 0 && $setup >= $::env(ECO_CHECK_SETUP) && $slew == 0 && $capacitance == 0} {
         break
     }
     if {$round == 3} {

@@ -118,3 +118,137 @@ and finishing 6.0 minutes, 84.0 in all (T8: 171.9).
 The routed top of T9: the four partitions around the top's logic, the two
 256x32 SRAMs in green at the north edge of the band, the notch at the
 north-east corner.
+
+Sign-off of T9
+~~~~~~~~~~~~~~
+
+The top's whole ``signoff run signoff/crdsa_sic.toml --record`` (8 cores)
+began at 06:22. The checks that had finished when this was written (09:15)::
+
+    PASS  lock, design, size, equiv, structure (first minute)
+    PASS  bench        18 of 18 items passed, 1703 s
+    PASS  placement    3 of 3 items passed, 1708 s
+    PASS  crossings    17 of 17 items passed, 1740 s
+    PASS  grid         7 of 7 items passed, 1890 s
+    PASS  coverage     3 of 3 items passed, 1914 s
+    PASS  parasitics   3 of 3 items passed, 2559 s
+    PASS  electrical   37 of 37 items passed, 2561 s
+    PASS  slack        78 of 78 items passed, 2563 s
+    PASS  corners      18 of 18 items passed, 2571 s
+    PASS  power        6 of 6 items passed, 2620 s
+    PASS  rtl          6 of 6 items passed, 2707 s
+    PASS  antenna      1 of 1 items passed, 2737 s
+    PASS  macros       11 of 11 items passed, 2880 s
+    PASS  ir           2 of 2 items passed, 3061 s
+    PASS  clocks       32 of 32 items passed, 3101 s
+    PASS  constrained  33 of 33 items passed, 3101 s
+    PASS  exceptions   3 of 3 items passed, 3101 s
+    PASS  sdc          41 of 41 items passed, 3103 s
+    PASS  routing      6 of 6 items passed, 3127 s
+    PASS  gatesim      24 of 24 items passed, 3150 s
+    PASS  lvs          11 of 11 items passed, 3486 s
+
+Slack and electrical, which failed in T8, pass: worst setup +0.065 ns (func
+and mbist, slow, ``cln_ready`` to ``u_clean_merge/spare_data[45]``), worst
+hold +0.008 ns (func and mbist, fast, ``tms`` to ``u_tap/state[12]``); shift
+and capture +2.197 ns setup and +0.089 ns hold. Mutants and DRC were still
+running at 09:15. Of the DRC decks, the back-end deck and extra decks 2 and 5
+had finished with 0 markers; the session ends before extra decks 0 and 4 can
+(on T8's layout they had run over six hours, see below), so T9's sign-off has
+no verdict and no report.
+
+Measurements on T9
+~~~~~~~~~~~~~~~~~~
+
+From ``build/signoff/measure.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measurement
+     - Result
+   * - scan shift, partition and top
+     - 4 of 4 chains (1,012 and 1,013 flops) and 16 of 16 chains (1,186 to
+       1,188 flops, 0.17%), SCAN PASS
+   * - partition utilization
+     - 53.8%, PASS
+   * - flat timing (``make measure-flat_timing``)
+     - func and mbist: -0.035 ns slow (FAIL), +0.008 ns fast; shift and
+       capture +0.166 ns slow, +0.079 ns fast
+   * - scan-shift power of ``u_part0``
+     - 22.10 mW in shift against 31.10 mW at the workload, PASS
+   * - flat IR drop
+     - 0.65% VDD, 0.79% VSS (at most 1.6%), PASS
+   * - hold-buffer area
+     - partition 0.38%, top 0.80%, PASS
+   * - view check (``make check-views``)
+     - partition PASS, top PASS (T8's ``cln_ready`` arc now within budget)
+
+The flat miss is the path that sign-off passes at +0.065 ns. The budget of
+``cln_ready`` is referenced, by the sign-off command's constraint helper, to
+the register whose clock arrives nearest the mean arrival of the clock's
+registers. Timed with the partitions' views, that register is
+``u_core_regs/counter[407]`` (4.596 ns at the slow corner); timed flat, the
+partitions' own registers move the mean, and the reference becomes
+``u_part0/u_store/read_register[192]`` at 4.699 ns. The input's data thus
+arrives 0.103 ns later flat, which is the difference between +0.065 and
+-0.035 ns (T8 read 0.106 ns).
+
+Fix and trial E2 (commit 05736f3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The post-route stage now repairs again until its check reads 0.15 ns of
+setup (``ECO_CHECK_SETUP``), which covers that offset. Trial E2 ran the
+routing stage again from T9's global route at 8 threads, beside T9's
+sign-off. Its first change and check are E1's and T9's; the second change
+took 3 cells and rerouted 1 net::
+
+    top_route_repair.tcl: round 1, hold 0.001 setup 0.082 slew 0 capacitance 0
+    top_route_repair.tcl: 3 cells changed or moved, 7 nets changed, 1 of them lose their wires and are routed again
+    top_route_repair.tcl: round 2, hold 0.001 setup 0.154 slew 0 capacitance 0
+
+Sign-off and flat timing were not run on E2's database; the next release
+run judges them.
+
+DRC of the top, on T8's layout
+------------------------------
+
+To have the top's DRC run to its end once, ``signoff run
+signoff/crdsa_sic.toml --only drc -j 5`` was started at 02:52 on T8's final
+GDS, in T8's clone. By 09:15 the front-end, back-end and well decks and
+extra decks 1, 2, 3 and 5 had ended with 0 markers; extra decks 0 and 4, each
+a single-threaded flat KLayout process of 2 to 5 GB, were still running after
+six hours. T9 shares T8's layout except for the post-route stage's cells and
+nets, so the same two decks bound its sign-off time.
+
+Closure by class
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - T8
+     - T9 (release attempt, sign-off unfinished)
+   * - mutants caught, top / partition (bars 26 of 30 / 85%)
+     - 23 of 30 / 26 of 30 (R9)
+     - running / 26 of 30 (R10)
+   * - routing: minimum-area misses
+     - 0
+     - 0 (routing passes)
+   * - electrical: failed items
+     - 4 (``input207/X``)
+     - 0
+   * - crossings: unlisted
+     - 0
+     - 0
+   * - DRC markers of the top
+     - not finished (T8's layout: seven of nine decks 0)
+     - not finished (three decks of nine 0 at 09:15)
+   * - setup and hold items below zero
+     - 2 (-0.800 ns)
+     - 0 (+0.065 / +0.008 ns)
+   * - flat timing, worst session
+     - -0.906 ns
+     - -0.035 ns (func and mbist slow); corrected in 05736f3, trial E2
+       +0.154 ns at the stage's check

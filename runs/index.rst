@@ -358,3 +358,28 @@ the stage did not produce the figure.
      - not run (router 0)
      - see record
      - :doc:`r10_t9_release`
+   * - R10
+     - 5e2ad64
+     - sic_carrier
+     - third release attempt, ``make signoff`` from a clean checkout with an
+       empty ``build/``: SIGNOFF PASS (as R8 and R9, byte for byte)
+     - +0.096
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 560,033
+     - :doc:`r10_t9_release`
+   * - T9
+     - 5e2ad64
+     - crdsa_sic
+     - third release attempt's top: built in 84 minutes; sign-off passes slack,
+       electrical and every finished check, mutants and two DRC decks
+       unfinished at the session's end; flat timing -0.035 ns
+     - +0.065 (sign-off)
+     - 0
+     - +0.008 (sign-off)
+     - 0
+     - not finished, 3 of 9 decks 0 (router 0)
+     - see record
+     - :doc:`r10_t9_release`

@@ -154,7 +154,7 @@ hold +0.008 ns (func and mbist, fast, ``tms`` to ``u_tap/state[12]``); shift
 and capture +2.197 ns setup and +0.089 ns hold. Mutants and DRC were still
 running at 09:15. Of the DRC decks, the back-end deck and extra decks 2 and 5
 had finished with 0 markers; the session ends before extra decks 0 and 4 can
-(on T8's layout deck 0 took about six hours and deck 4 longer, see below), so T9's sign-off has
+(on T8's layout deck 0 took 4 hours 17 minutes and deck 4 over six hours, see below), so T9's sign-off has
 no verdict and no report.
 
 Measurements on T9
@@ -217,7 +217,7 @@ To have the top's DRC run to its end once, ``signoff run
 signoff/crdsa_sic.toml --only drc -j 5`` was started at 02:52 on T8's final
 GDS, in T8's clone. By 09:15 the front-end, back-end and well decks and
 extra decks 0, 1, 2, 3 and 5 had ended with 0 markers, extra deck 0 after
-about six hours; extra deck 4, a single-threaded flat KLayout process of
+4 hours 17 minutes; extra deck 4, a single-threaded flat KLayout process of
 2 GB, was still running after six hours. T9 shares T8's layout except for the post-route stage's cells and
 nets, so the same two decks bound its sign-off time.
 

@@ -207,8 +207,25 @@ took 3 cells and rerouted 1 net::
     top_route_repair.tcl: 3 cells changed or moved, 7 nets changed, 1 of them lose their wires and are routed again
     top_route_repair.tcl: round 2, hold 0.001 setup 0.154 slew 0 capacitance 0
 
-Sign-off and flat timing were not run on E2's database; the next release
-run judges them.
+On E2's routed database (before fill), sign-off's own slack and electrical
+checks (``signoff run --only slack,electrical``, 3 cores)::
+
+    PASS  slack        78 of 78 items passed, 126 s
+    PASS  electrical   37 of 37 items passed, 126 s
+    figures: period_ns=9.52 setup_slack_ns=0.1373 hold_slack_ns=0.008324
+
+and the steps of ``make measure-flat_timing`` run by hand on the same
+database with T9's partition views, for func and mbist (the sessions that
+missed)::
+
+    MEASURE flat_timing_func_slow 0.037ns >=0ns PASS
+    MEASURE flat_timing_func_fast 0.008ns >=0ns PASS
+    MEASURE flat_timing_mbist_slow 0.037ns >=0ns PASS
+    MEASURE flat_timing_mbist_fast 0.008ns >=0ns PASS
+
+Shift and capture were not run on E2; they passed on T9 by +0.166 and
++0.079 ns. The flat offset on E2 is 0.100 ns (+0.137 against +0.037 ns). The
+next release run judges the whole.
 
 DRC of the top, on T8's layout
 ------------------------------
@@ -251,4 +268,4 @@ Closure by class
    * - flat timing, worst session
      - -0.906 ns
      - -0.035 ns (func and mbist slow); corrected in 05736f3, trial E2
-       +0.154 ns at the stage's check
+       +0.037 ns flat (func and mbist), sign-off setup +0.137 ns

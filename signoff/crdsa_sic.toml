@@ -8,6 +8,13 @@ synth = "build/crdsa_sic/results/ihp-sg13g2/crdsa_sic/base/1_2_yosys.v"
 odb = "build/crdsa_sic/results/ihp-sg13g2/crdsa_sic/base/6_final.odb"
 gds = "build/crdsa_sic/results/ihp-sg13g2/crdsa_sic/base/6_final.gds"
 
+# The kit's extra rules run flat, one core a deck. On the 14 mm2 top their latch-up part (LU.c, LU.c1) ran over
+# 6.5 hours without ending (run T8's layout), past the length of one working session; its other five parts ended
+# with no marker. Sign-off's release bar leaves the extra rules out above 10,000 cells too. The partition, which
+# holds four fifths of the cells, runs them in full. The README lists the top's extra rules as not run.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/crdsa_sic.sdc"]

@@ -19,7 +19,7 @@ measure_clock_ports = $(shell python3 -c 'import json, sys; \
 
 .PHONY: measure measure-hold_buffers measure-utilization measure-flat_timing measure-flat_timing-sic_carrier
 .PHONY: measure-flat_views-sic_carrier measure-flat_views-crdsa_sic
-.PHONY: measure-scan_power measure-ir_flat measure-workload_activity measure-shift_activity
+.PHONY: measure-scan_power measure-scan_power_block measure-ir_flat measure-workload_activity measure-shift_activity
 
 # every measurement, each run to its end so that one miss does not hide the others
 measure:
@@ -103,11 +103,28 @@ measure-shift_activity $(measure_shift_saif): $(measure_partition)/6_final.odb
 	python3 flow/scripts/measure_saif_window.py build/scan/sic_carrier/shift.saif $(measure_shift_saif) --top scan_shift_tb
 
 measure-scan_power: $(measure_load_saif) $(measure_shift_saif)
-	python3 flow/scripts/measure_scan_power.py --odb $(measure_partition)/6_final.odb \
+	set -o pipefail; python3 flow/scripts/measure_scan_power.py --odb $(measure_partition)/6_final.odb \
 		--spef $(measure_partition)/6_final.spef --sdc constraints/sic_carrier.sdc \
 		--shift-saif $(measure_shift_saif) --shift-scope scan_shift_tb/dut \
 		--load-saif $(measure_load_saif) --load-scope $(measure_load_scope) \
-		--build $(measure_build)/power --threads $(MEASURE_THREADS)
+		--build $(measure_build)/power --threads $(MEASURE_THREADS) | tee $(measure_build)/scan_power.log
+
+# the whole block in scan shift (the top's cells from the top's own shift simulation, each partition instance
+# at the partition's figure above) against the whole block's workload power from the top's sign-off report
+measure_block_shift_saif = $(measure_build)/block_shift.saif
+measure_block_report ?= build/signoff/crdsa_sic/report.json
+$(measure_block_shift_saif): $(measure_top)/6_final.odb
+	SCAN_ACTIVITY=1 bash tests/scan/run_shift.sh crdsa_sic $<
+	mkdir -p $(measure_build)
+	python3 flow/scripts/measure_saif_window.py build/scan/crdsa_sic/shift.saif $@ --top scan_shift_tb
+
+measure-scan_power_block: $(measure_block_shift_saif)
+	test -s $(measure_build)/scan_power.log || $(MAKE) --no-print-directory measure-scan_power
+	python3 flow/scripts/measure_scan_power.py --odb $(measure_top)/6_final.odb \
+		--spef $(measure_top)/6_final.spef --sdc constraints/crdsa_sic.sdc \
+		--shift-saif $(measure_block_shift_saif) --shift-scope scan_shift_tb/dut \
+		--block $(measure_block_report) --partition-shift $(measure_build)/scan_power.log \
+		--build $(measure_build)/power_block --threads $(MEASURE_THREADS)
 
 # the grids and loads of the partition and of the top, each also analysed alone by OpenROAD, then one solution of both
 measure-ir_flat: $(measure_load_saif)

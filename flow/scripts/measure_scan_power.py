@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Scan-shift power of the routed partition against its power under the workload, both at the typical corner."""
+"""Scan-shift power against power under the workload, both at the typical corner.
+
+For the partition, both figures come from its routed netlist and the activity of its own shift and workload
+simulations. With --block, the shift figure is that of the whole block: the top's own cells and SRAMs with the
+activity of the top's shift simulation, plus each partition instance at the partition's own shift figure,
+against the sign-off command's workload power of the whole block (its report.json).
+"""
 
 import argparse
 import os
@@ -13,6 +19,7 @@ SESSION = """\
 read_db {odb}
 read_liberty {kit}/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty {kit}/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
+read_liberty {kit}/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 read_spef {spef}
 set ::env(SIGNOFF_MODE) {mode}
 set ::clock_tree_built 1
@@ -31,8 +38,11 @@ report_power
 """
 
 
+NAME = "scan_power"
+
+
 def fail(message, figure="missing"):
-    print(f"MEASURE scan_power {figure} <load FAIL")
+    print(f"MEASURE {NAME} {figure} <load FAIL")
     print(f"error: {message}")
     sys.exit(1)
 
@@ -74,11 +84,20 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--shift-saif", required=True)
     parser.add_argument("--shift-scope", required=True)
-    parser.add_argument("--load-saif", required=True)
-    parser.add_argument("--load-scope", required=True)
+    parser.add_argument("--load-saif")
+    parser.add_argument("--load-scope")
     parser.add_argument("--build", required=True)
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--block", metavar="REPORT", help="the top's sign-off report.json: whole-block figures")
+    parser.add_argument("--partition-shift", metavar="LOG",
+                        help="with --block: the partition's own measurement log, whose shift figure each instance takes")
+    parser.add_argument("--partitions", type=int, default=4)
     args = parser.parse_args()
+    if args.block:
+        block(args)
+        return
+    if not args.load_saif or not args.load_scope:
+        fail("--load-saif and --load-scope are needed without --block")
 
     if shutil.which("openroad") is None:
         fail("openroad not found")
@@ -92,6 +111,35 @@ def main():
     shift = power_mw("shift", "shift", args.shift_saif, args.shift_scope, args, kit)
     verdict = "PASS" if shift < load else "FAIL"
     print(f"MEASURE scan_power {shift:.2f}mW <{load:.2f}mW {verdict}")
+    sys.exit(0 if verdict == "PASS" else 1)
+
+
+def block(args):
+    """The whole block in shift against the whole block at the workload."""
+    global NAME
+    NAME = "scan_power_block"
+    import json
+    if shutil.which("openroad") is None:
+        fail("openroad not found")
+    kit = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref")
+    for path in (args.odb, args.spef, args.sdc, args.shift_saif, args.block, args.partition_shift or "", kit):
+        if not os.path.exists(path):
+            fail(f"{path or '--partition-shift'} not found")
+    os.makedirs(args.build, exist_ok=True)
+    try:
+        load = json.load(open(args.block))["checks"]["power"]["figures"]["power_mw"]["value"]
+    except (KeyError, TypeError, ValueError) as error:
+        fail(f"no workload power of the whole block in {args.block} ({error!r})")
+    found = re.findall(r"^shift: (\d+\.\d+) mW in mode shift", open(args.partition_shift).read(), re.M)
+    if len(found) != 1:
+        fail(f"{len(found)} shift figures of the partition in {args.partition_shift}, not one")
+    partition = float(found[0])
+    top = power_mw("top_shift", "shift", args.shift_saif, args.shift_scope, args, kit)
+    shift = top + args.partitions * partition
+    print(f"whole block in shift: the top's own cells and SRAMs {top:.2f} mW and {args.partitions} partitions "
+          f"at {partition:.2f} mW; at the workload {load:.2f} mW (sign-off's power check)")
+    verdict = "PASS" if shift < load else "FAIL"
+    print(f"MEASURE {NAME} {shift:.2f}mW <{load:.2f}mW {verdict}")
     sys.exit(0 if verdict == "PASS" else 1)
 
 

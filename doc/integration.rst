@@ -39,7 +39,8 @@ TAP, test and scan pins are on the south edge under the top region, between
 
 The tables below are generated from the top's LEF by ``make pin-map``, and
 the positions are those of the pin centres. They were generated from the
-views of run T4, and the views of run T6 give the same tables.
+views of run T4; the views of runs T6 and T10 (release 1.0) give the same
+tables.
 
 .. include:: pin_map.inc
 
@@ -91,8 +92,8 @@ The block needs no relation between ``clk``, ``hclk`` and ``tck``. Inside the
 block ``test_clk`` reaches the three trees through multiplexers selected by
 ``test_mode``. The chip balances its own registers on each clock to the
 block's registers, using the insertion delay that the block's Liberty gives
-for the clock pin. The views of run T6 give these values, without OCV
-derates.
+for the clock pin. The views of release 1.0 (run T10) give these values,
+without OCV derates.
 
 .. list-table::
    :header-rows: 1
@@ -102,26 +103,26 @@ derates.
      - Typical corner
      - Fast corner
    * - ``clk``
-     - 2.49 to 4.64 ns
+     - 2.50 to 4.65 ns
      - 1.61 to 3.02 ns
-     - 1.12 to 2.08 ns
+     - 1.12 to 2.09 ns
    * - ``hclk``
      - 4.64 to 4.97 ns
-     - 2.94 to 3.14 ns
+     - 2.95 to 3.14 ns
      - 2.02 to 2.12 ns
    * - ``tck``
      - 4.45 to 4.87 ns
      - 2.83 to 3.08 ns
      - 1.95 to 2.09 ns
    * - ``test_clk``
-     - 3.09 to 5.33 ns
-     - 1.99 to 3.43 ns
-     - 1.38 to 2.36 ns
+     - 3.11 to 5.33 ns
+     - 2.00 to 3.43 ns
+     - 1.39 to 2.37 ns
 
 The registers on ``clk`` sit at the upper end of their range. In flat timing
-of run T6 the mean clock arrival of the top's core registers is 4.330 ns at
-the slow corner and 1.937 ns at the fast corner, and that of each partition's
-registers 4.318 to 4.435 ns and 1.929 to 1.961 ns. Each register's arrival
+of run T10 the mean clock arrival of the top's core registers is 4.377 ns at
+the slow corner and 1.917 ns at the fast corner, and that of each partition's
+registers 4.415 to 4.581 ns and 1.890 to 1.925 ns. Each register's arrival
 there is the mean of its early and late arrival with the 5% derates.
 
 Port budgets
@@ -361,23 +362,18 @@ The Liberty views are written without OCV derates, one corner a session.
 Hand-off analyses
 -----------------
 
-The partition's layout is that of run R5, and its whole sign-off (run R7)
-passes. The top's final layout is that of run T6, on R5's partition, and its
-sign-off run had not finished when these figures were taken. Flat timing
-reads both levels' netlists and parasitics in one session and runs at the
-slow and fast corners only. ``make check-views`` passes on the views of run
-T6 at both levels, with 2,316 arcs of the partition and 3,630 of the top
-judged against the port budgets.
+Every figure in this section is from release 1.0 (commit d8705aa), one
+``make signoff`` from a clean checkout: run R11 for the partition and T10
+for the top, and the project's measurements of the same run. ``make
+check-views`` passes on its views at both levels, with 2,316 arcs of the
+partition and 3,630 of the top judged against the port budgets.
 
-The flat columns below are those of run T6, taken by the earlier method of
-``make measure-flat_timing``, which read the flow's netlists without the
-antenna diodes (so the timer took those nets without their resistance), the
-flow's nominal extraction and the kit's later standard-cell library. They
-are kept as measured and are not hand-off figures. By the corrected method
-(each level's netlist with its diodes, sign-off's extraction per corner and
-the flow's libraries) the partition alone reads +0.095 ns setup and +0.079 ns
-hold in func, against sign-off's +0.096 and +0.079 ns (run R8); the whole
-hierarchy has not been measured by it yet.
+Flat timing (``make measure-flat_timing``) reads both levels' netlists with
+their antenna diodes, the sign-off command's extraction of each level per
+corner and the flow's libraries in one session, at the slow and fast
+corners only; the typical corner was not run flat. The top's columns are
+the worst slack of each of its sign-off timing reports, with the partitions
+as their timing views.
 
 Worst slack per mode and corner, in ns:
 
@@ -386,25 +382,25 @@ Worst slack per mode and corner, in ns:
 
    * - Mode
      - Corner
-     - Partition setup (R7)
-     - Partition hold (R7)
-     - Top setup (T6)
-     - Top hold (T6)
-     - Flat setup (T6)
-     - Flat hold (T6)
+     - Partition setup (R11)
+     - Partition hold (R11)
+     - Top setup (T10)
+     - Top hold (T10)
+     - Flat setup (T10)
+     - Flat hold (T10)
    * - func
      - slow
      - +0.096
      - +0.234
-     - +0.074
-     - +0.126
-     - +0.230
-     - +0.050
+     - +0.137
+     - +0.128
+     - +0.037
+     - +0.128
    * - func
      - typical
      - +0.277
      - +0.135
-     - +1.815
+     - +1.827
      - +0.061
      - not run
      - not run
@@ -412,23 +408,23 @@ Worst slack per mode and corner, in ns:
      - fast
      - +0.400
      - +0.079
-     - +2.593
-     - +0.009
-     - +2.452
-     - -0.014
+     - +2.598
+     - +0.008
+     - +2.605
+     - +0.008
    * - mbist
      - slow
      - +0.096
      - +0.234
-     - +0.074
-     - +0.126
-     - +0.230
-     - +0.050
+     - +0.137
+     - +0.128
+     - +0.037
+     - +0.128
    * - mbist
      - typical
      - +0.277
      - +0.135
-     - +1.976
+     - +1.980
      - +0.061
      - not run
      - not run
@@ -436,43 +432,45 @@ Worst slack per mode and corner, in ns:
      - fast
      - +0.400
      - +0.079
-     - +2.733
-     - +0.009
-     - +2.577
-     - -0.014
+     - +2.736
+     - +0.008
+     - +2.743
+     - +0.008
    * - shift and capture
      - slow
      - +2.261
      - +0.234
-     - +2.200
-     - +0.249
-     - +2.298
-     - +0.185
+     - +2.197
+     - +0.166
+     - +2.303
+     - +0.166
    * - shift and capture
      - typical
      - +3.317
      - +0.135
-     - +2.821
-     - +0.164
+     - +2.818
+     - +0.117
      - not run
      - not run
    * - shift and capture
      - fast
      - +3.440
      - +0.079
-     - +3.205
-     - +0.099
-     - +3.218
-     - -0.017
+     - +3.202
+     - +0.089
+     - +3.199
+     - +0.079
 
-The top's figures are the worst slack of each of its sign-off timing
-reports. The two flat misses are hold on input ports, ``tms`` to
-``u_tap/state[12]`` and ``smp2_data[1]`` to ``u_sample_stage/skid_data[33]``,
-and stand under Open items.
+The worst top and flat setup path is ``cln_ready`` to
+``u_clean_merge/spare_data[45]``; flat timing reads it 0.100 ns worse than
+sign-off, because the budget's reference register (the register nearest the
+clock's mean arrival) lies that much later once the partitions' registers are
+counted. The worst hold path at the fast corner is ``tms`` to
+``u_tap/state[12]`` at both. Both are thin and met.
 
-The partition's clock tree, from the clock report on run R5's layout, in ns.
-Insertion counts from the first loads of the clock pin, and the skew is that
-of the registers.
+The partition's clock tree, from the project's clock report on the release's
+layout, in ns. Insertion counts from the first loads of the clock pin, and
+the skew is that of the registers.
 
 .. list-table::
    :header-rows: 1
@@ -494,13 +492,42 @@ of the registers.
      - 0.114
      - 0.440
 
-Sign-off of run R7 counts from the port and reads a mean register arrival of
-1.957, 1.228 and 0.825 ns at the slow, typical and fast corners, with 0.234 ns
-of skew.
+The partition's sign-off (R11) counts from the port and reads a mean register
+arrival of 1.957, 1.228 and 0.825 ns at the slow, typical and fast corners,
+with 0.234 ns of register skew and 0.142 ns of skew at its port registers.
 
-At the top the Liberty range of each clock pin is given under Clocks. Flat
-timing of run T6 gives the mean arrival of each group of registers (the top's
-core, AHB and TAP registers and each partition instance), in ns:
+At the top the Liberty range of each clock pin is given under Clocks. The
+top's sign-off (T10) reads these mean register arrivals, in ns, with the
+partitions as their views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - 4.377
+     - 2.783
+     - 1.917
+   * - ``hclk``
+     - 4.777
+     - 3.010
+     - 2.051
+   * - ``tck``
+     - 4.641
+     - 2.931
+     - 1.998
+   * - ``test_clk``
+     - 5.069
+     - 3.205
+     - 2.199
+
+and 0.597 ns of register skew over all clocks and 0.281 ns at its port
+registers. Flat timing of T10 gives the mean arrival of each group of
+registers (the top's core, AHB and TAP registers and each partition
+instance), in ns:
 
 .. list-table::
    :header-rows: 1
@@ -509,57 +536,58 @@ core, AHB and TAP registers and each partition instance), in ns:
      - Corner
      - Registers
      - Mean arrival
-     - Spread of the group means
+     - Group means
    * - ``clk``
      - slow
      - 18,869
-     - 4.366
-     - 0.117
+     - 4.473
+     - top core 4.377, partitions 4.415 to 4.581
    * - ``clk``
      - fast
      - 18,869
-     - 1.947
-     - 0.032
+     - 1.911
+     - top core 1.917, partitions 1.890 to 1.925
    * - ``hclk``
      - slow
      - 59
-     - 4.746
+     - 4.772
      - one group
    * - ``hclk``
      - fast
      - 59
-     - 2.059
+     - 2.050
      - one group
    * - ``tck``
      - slow
      - 104
-     - 4.608
+     - 4.636
      - one group
    * - ``tck``
      - fast
      - 104
-     - 2.008
+     - 1.997
      - one group
    * - ``test_clk``
      - slow
      - 19,032
-     - 5.035
-     - 0.300
+     - 5.170
+     - TAP 4.843, AHB 5.131, core 5.075, partitions 5.114 to 5.279
    * - ``test_clk``
      - fast
      - 19,032
-     - 2.239
-     - 0.163
+     - 2.197
+     - TAP 2.083, AHB 2.204, core 2.203, partitions 2.177 to 2.212
 
-Under ``test_clk`` the TAP's registers lead the others (4.805 ns slow, 2.091
-ns fast), and without them the group means spread by 0.117 and 0.041 ns. The
-register skew within the top was not measured on T6, because flat timing
-prints only each group's mean and the top's sign-off had not yet written its
-clock figures.
+The timer's own skew report over the flat hierarchy reads 1.705 ns on
+``clk`` at the slow corner: it counts the frame-store macros' clock pins,
+which lead the registers by design (1.07 ns inside the partition), among the
+sinks. On ``hclk`` and ``tck`` it reads 0.507 and 0.607 ns.
 
 Power and static IR drop are given below. Power is taken at the typical
 corner with the activity of the bench's ``workload`` run, and the scan-shift
-row with that of the shift simulation.
+rows with that of the shift simulations. The block has one supply, so each
+figure is the power drawn from VDD and returned on VSS; the IR rows give
+each rail.
 
 .. list-table::
    :header-rows: 1
@@ -568,46 +596,54 @@ row with that of the shift simulation.
      - Limit
      - Measured
      - Run
-   * - power of one partition
+   * - power of one partition at the workload (sign-off)
      - reported
      - 28.85 mW
-     - R7
-   * - power of the top's own cells
+     - R11
+   * - power of the top's own cells and its two SRAMs at the workload
+       (sign-off)
      - reported
-     - 39.8 mW, of which the clock tree 24.4 mW
-     - T5
-   * - power of the whole block
+     - 34.4 mW, of which the clock tree 20.0 mW
+     - T10
+   * - power of the whole block at the workload (sign-off)
      - reported
-     - 155.2 mW
-     - T5 and R6
+     - 149.8 mW (124.8 mA at 1.20 V)
+     - T10 with R11
    * - scan-shift power against workload power, ``u_part0``
      - below full load
-     - 22.1 against 31.1 mW, over the measurement's own windows
-     - R5
-   * - static IR drop of the partition
+     - 22.10 against 31.10 mW, over the measurement's own windows
+     - R11
+   * - scan-shift power of the whole block
+     - below full load
+     - 103.6 against 149.8 mW: the top's own cells and SRAMs 15.2 mW from
+       the top's shift simulation, each partition at 22.10 mW
+       (``make measure-scan_power_block``, by hand on T10's databases)
+     - T10 with R11
+   * - static IR drop of the partition (sign-off)
      - at most 0.5%
-     - 0.070%
-     - R7
-   * - static IR drop of the top, five taps a rail
+     - 0.070% (0.84 mV)
+     - R11
+   * - static IR drop of the top, five taps a rail (sign-off)
      - at most 0.7%
-     - 0.44% (5.3 mV, VSS), 0.40% VDD
-     - T6
-   * - static IR drop of the whole grid, flat
+     - 0.44% VSS (5.29 mV), 0.40% VDD (4.83 mV)
+     - T10
+   * - static IR drop of the whole grid, flat (``make measure-ir_flat``)
      - at most 1.6% per rail
-     - 0.64% (VDD) and 0.79% (VSS)
-     - T6 on R5's partition
+     - 0.65% VDD (7.75 mV), 0.79% VSS (9.46 mV), worst in the top's grid;
+       in a partition 0.45% VDD and 0.41% VSS
+     - T10 with R11
 
-The top's power on T6's layout had not been written by its sign-off run
-when this was written, so the power figures of the top are those of run T5,
-whose layout T6 replaces. The scan-shift power was not run again on T6. The
-power and IR figures rest on the kit's SRAM Liberty at the typical corner
-and are estimates.
+The flat IR solution draws each partition at its workload's 31.10 mW (the
+measurement's window) and the top's cells at 53.6 mW, more than the
+sign-off's figures, so it errs high. The power and IR figures rest on the
+kit's SRAM Liberty at the typical corner and are estimates.
 
 Open items
 ----------
 
-The partition is signed off (runs R7, R8 and R9, the last two from clean
-checkouts). The top is not, and the items below are open on the runs named.
+The partition is signed off (run R11, and R8, R9 and R10 before it, all
+from clean checkouts). The top's whole sign-off reads SIGNOFF OPEN on one
+item; the others below are checks that were not run.
 
 .. list-table::
    :header-rows: 1
@@ -615,32 +651,18 @@ checkouts). The top is not, and the items below are open on the runs named.
    * - Item
      - Run
      - Figure
-   * - setup at the top
-     - T8
-     - -0.800 ns at the slow corner in func and mbist, 54 endpoints, from
-       ``cln_ready`` to ``u_clean_merge/cln_data`` and ``cln_tag``, through a
-       ``buf_1`` (``fanout11189``) that the post-route stage's repair
-       inserted on wire-load models and that drives 0.249 pF once routed.
-       The stage now estimates parasitics from its global route before it
-       repairs; run T7 passed with +0.171 ns.
-   * - capacitance at the top
-     - T8
-     - ``input207/X`` at 312.7 fF against 300 fF at the slow corner (T7:
-       none over).
    * - mutants of the top's testbench
-     - T6
+     - T10
      - 23 of 30 caught, against 26; the seven survivors and the reasoning for
        each are in ``signoff/pending``.
-   * - flat timing
-     - T8, T7
-     - -0.906 ns in func and mbist at the slow corner on T8 (the setup miss
-       above); every session passed on T7 (+0.066 ns at worst).
-   * - DRC at the top
-     - T8
-     - not judged: the DRC check of T8's sign-off had finished seven of nine
-       decks with 0 markers when the run was left unfinished; T5 also left two
-       extra decks unfinished.
-   * - release 1.0
-     - R9, T8
-     - not made. The second ``make signoff`` from a clean checkout signed the
-       partition off again and failed at the top on setup and capacitance.
+   * - the kit's extra DRC rules at the top
+     - T10
+     - not run in the sign-off (``decks.extra_rules = false``); the
+       latch-up part ran over six and a half hours on T8's layout. A
+       separate run on T10's layout is given in the run record.
+   * - the kit's density rules
+     - R11, T10
+     - not run at either level; the layouts have no metal fill.
+   * - stuck-at coverage
+     - -
+     - not measured: no ATPG tool is on this machine.

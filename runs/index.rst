@@ -383,3 +383,41 @@ the stage did not produce the figure.
      - not finished, 3 of 9 decks 0 (router 0)
      - see record
      - :doc:`r10_t9_release`
+   * - E2
+     - 05736f3
+     - crdsa_sic
+     - trial of the post-route stage that repairs to +0.15 ns, from T9's
+       global route: two changes, sign-off's slack and electrical pass on its
+       routed database; flat timing of func and mbist +0.037 / +0.008 ns
+     - +0.137 (sign-off)
+     - 0
+     - +0.008 (sign-off)
+     - 0
+     - not run (router 0)
+     - see record
+     - :doc:`r10_t9_release`
+   * - R11
+     - d8705aa
+     - sic_carrier
+     - release 1.0, ``make signoff`` from a clean checkout with an empty
+       ``build/``: SIGNOFF PASS (as R8 to R10)
+     - +0.096
+     - 0
+     - +0.079
+     - 0
+     - 0 (extra rules included)
+     - 560,033
+     - :doc:`r11_t10_release`
+   * - T10
+     - d8705aa
+     - crdsa_sic
+     - release 1.0's top: built in 43 minutes, whole sign-off SIGNOFF OPEN
+       (29 checks pass, mutants 23 of 30 open); every measurement passes,
+       flat timing +0.008 ns
+     - +0.137 (sign-off)
+     - 0
+     - +0.008 (sign-off)
+     - 0
+     - 0 (main deck; extra rules not run)
+     - 385,170
+     - :doc:`r11_t10_release`

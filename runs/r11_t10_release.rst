@@ -338,3 +338,53 @@ It fails with no usable partition figure (``0 shift figures of the
 partition``) and on a copy of the report whose workload power was set to
 100 mW (``103.60mW <100.00mW FAIL``). The top's shift simulation took 601 s
 to build and 295 s to run on 4 threads.
+
+The kit's extra rules on T10's layout (run DX1)
+-----------------------------------------------
+
+Beside the repeat below, the DRC check alone (``signoff run
+signoff/crdsa_sic.toml --only drc -j 4``) was run on T10's GDS from a
+checkout of f4366b8, whose top configuration does not yet set
+``decks.extra_rules``, so that the kit's extra rules ran at the top. It
+started at 15:28 UTC. What had ended when the machine was stopped, read from
+the run's progress during it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+   * - main deck: front end, back end, wells
+     - ended, 0 markers
+   * - extra rules, parts 0, 1, 2, 3 and 5
+     - ended, 0 markers (part 0 at 18:17, the longest)
+   * - extra rules, part 4 (latch-up, ``LU.c`` and ``LU.c1``)
+     - started 15:40, still running at 19:48 (over 4 hours), not ended
+
+The machine was then replaced and the run's folder was lost with it, so DX1
+has no verdict and no report; its figures are those read while it ran. The
+latch-up rules of the top stay not run to their end, as listed in the
+README.
+
+Repeat on commit 2f3eccc (R12, T11), not ended
+----------------------------------------------
+
+The whole ``make signoff FLOW_CORES=8 PARTITION_SIGNOFF_CORES=4
+SIGNOFF_CORES=8`` was repeated in a fresh clone of 2f3eccc with an empty
+``build/`` from 16:53:43 UTC, beside DX1, so that the release's run would end
+with status 0. Read while it ran:
+
+- partition views at 17:20:44; its sign-off (R12) SIGNOFF PASS with R11's
+  figures, 17:20 to 18:31:09;
+- top views at 18:28:31; its sign-off (T11) SIGNOFF OPEN with T10's figures
+  (29 checks pass, mutants 23 of 30), 18:31 to 19:09:50;
+- both levels' ``6_final.odb`` byte for byte those of R11 and T10;
+- stage times under DX1's load: partition 25.0 minutes (routing 16.5), top
+  56.8 minutes (clock tree 12.6, routing 37.7);
+- scan shift, utilization, flat timing and the partition's scan-shift power
+  with T10's figures.
+
+At 19:48 the run was in its last step, the top's shift simulation for the
+whole block's scan-shift power. The machine was replaced before the run
+ended; the run has no exit status, and its folder and log were lost. The
+release's run was made again, below.

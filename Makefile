@@ -40,10 +40,12 @@ test-flow:
 	$(MAKE) --no-print-directory early-sic_carrier
 	$(MAKE) --no-print-directory early-crdsa_sic
 
-# both halves run side by side, the simulations on SIGNOFF_CORES and the flow on FLOW_CORES; the flow's own
-# makefile is not safe under a parallel make, so the halves are two shell jobs and not make jobs
+# both halves run side by side, the simulations on TEST_SIGNOFF_CORES and the flow on FLOW_CORES; the flow's own
+# makefile is not safe under a parallel make, so the halves are two shell jobs and not make jobs. The flow half
+# ends within minutes and the simulations set the suite's time, so they take twelve of the machine's 15 cores
+TEST_SIGNOFF_CORES ?= 12
 test:
-	$(MAKE) --no-print-directory test-function & function_job=$$!; \
+	$(MAKE) --no-print-directory test-function SIGNOFF_CORES=$(TEST_SIGNOFF_CORES) & function_job=$$!; \
 	$(MAKE) --no-print-directory test-flow; flow_status=$$?; \
 	wait $$function_job; function_status=$$?; \
 	echo "test-function exit $$function_status, test-flow exit $$flow_status"; \

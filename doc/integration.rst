@@ -39,7 +39,7 @@ TAP, test and scan pins are on the south edge under the top region, between
 
 The tables below are generated from the top's LEF by ``make pin-map``, and
 the positions are those of the pin centres. They were generated from the
-views of run T4; the views of runs T6 and T10 (release 1.0) give the same
+views of run T4; the views of runs T6, T10 and T12 (release 1.0) give the same
 tables.
 
 .. include:: pin_map.inc
@@ -92,7 +92,7 @@ The block needs no relation between ``clk``, ``hclk`` and ``tck``. Inside the
 block ``test_clk`` reaches the three trees through multiplexers selected by
 ``test_mode``. The chip balances its own registers on each clock to the
 block's registers, using the insertion delay that the block's Liberty gives
-for the clock pin. The views of release 1.0 (run T10) give these values,
+for the clock pin. The views of release 1.0 (run T12, as T10) give these values,
 without OCV derates.
 
 .. list-table::
@@ -120,7 +120,7 @@ without OCV derates.
      - 1.39 to 2.37 ns
 
 The registers on ``clk`` sit at the upper end of their range. In flat timing
-of run T10 the mean clock arrival of the top's core registers is 4.377 ns at
+of run T12 the mean clock arrival of the top's core registers is 4.377 ns at
 the slow corner and 1.917 ns at the fast corner, and that of each partition's
 registers 4.415 to 4.581 ns and 1.890 to 1.925 ns. Each register's arrival
 there is the mean of its early and late arrival with the 5% derates.
@@ -362,9 +362,11 @@ The Liberty views are written without OCV derates, one corner a session.
 Hand-off analyses
 -----------------
 
-Every figure in this section is from release 1.0 (commit d8705aa), one
-``make signoff`` from a clean checkout: run R11 for the partition and T10
-for the top, and the project's measurements of the same run. ``make
+Every figure in this section is from release 1.0 (commit 9487156), one
+``make signoff`` from a clean checkout that ended with status 0: run R13
+for the partition and T12 for the top, and the project's measurements of
+the same run. Runs R11 and T10 on commit d8705aa, whose flow inputs are the
+same, gave every one of these figures. ``make
 check-views`` passes on its views at both levels, with 2,316 arcs of the
 partition and 3,630 of the top judged against the port budgets.
 
@@ -382,12 +384,12 @@ Worst slack per mode and corner, in ns:
 
    * - Mode
      - Corner
-     - Partition setup (R11)
-     - Partition hold (R11)
-     - Top setup (T10)
-     - Top hold (T10)
-     - Flat setup (T10)
-     - Flat hold (T10)
+     - Partition setup (R13)
+     - Partition hold (R13)
+     - Top setup (T12)
+     - Top hold (T12)
+     - Flat setup (T12)
+     - Flat hold (T12)
    * - func
      - slow
      - +0.096
@@ -492,12 +494,12 @@ the skew is that of the registers.
      - 0.114
      - 0.440
 
-The partition's sign-off (R11) counts from the port and reads a mean register
+The partition's sign-off (R13) counts from the port and reads a mean register
 arrival of 1.957, 1.228 and 0.825 ns at the slow, typical and fast corners,
 with 0.234 ns of register skew and 0.142 ns of skew at its port registers.
 
 At the top the Liberty range of each clock pin is given under Clocks. The
-top's sign-off (T10) reads these mean register arrivals, in ns, with the
+top's sign-off (T12) reads these mean register arrivals, in ns, with the
 partitions as their views:
 
 .. list-table::
@@ -525,7 +527,7 @@ partitions as their views:
      - 2.199
 
 and 0.597 ns of register skew over all clocks and 0.281 ns at its port
-registers. Flat timing of T10 gives the mean arrival of each group of
+registers. Flat timing of T12 gives the mean arrival of each group of
 registers (the top's core, AHB and TAP registers and each partition
 instance), in ns:
 
@@ -599,39 +601,39 @@ each rail.
    * - power of one partition at the workload (sign-off)
      - reported
      - 28.85 mW
-     - R11
+     - R13
    * - power of the top's own cells and its two SRAMs at the workload
        (sign-off)
      - reported
      - 34.4 mW, of which the clock tree 20.0 mW
-     - T10
+     - T12
    * - power of the whole block at the workload (sign-off)
      - reported
      - 149.8 mW (124.8 mA at 1.20 V)
-     - T10 with R11
+     - T12 with R13
    * - scan-shift power against workload power, ``u_part0``
      - below full load
      - 22.10 against 31.10 mW, over the measurement's own windows
-     - R11
+     - R13
    * - scan-shift power of the whole block
      - below full load
      - 103.6 against 149.8 mW: the top's own cells and SRAMs 15.2 mW from
        the top's shift simulation, each partition at 22.10 mW
-       (``make measure-scan_power_block``, by hand on T10's databases)
-     - T10 with R11
+       (``make measure-scan_power_block`` in ``make signoff``)
+     - T12 with R13
    * - static IR drop of the partition (sign-off)
      - at most 0.5%
      - 0.070% (0.84 mV)
-     - R11
+     - R13
    * - static IR drop of the top, five taps a rail (sign-off)
      - at most 0.7%
      - 0.44% VSS (5.29 mV), 0.40% VDD (4.83 mV)
-     - T10
+     - T12
    * - static IR drop of the whole grid, flat (``make measure-ir_flat``)
      - at most 1.6% per rail
      - 0.65% VDD (7.75 mV), 0.79% VSS (9.46 mV), worst in the top's grid;
        in a partition 0.45% VDD and 0.41% VSS
-     - T10 with R11
+     - T12 with R13
 
 The flat IR solution draws each partition at its workload's 31.10 mW (the
 measurement's window) and the top's cells at 53.6 mW, more than the
@@ -641,7 +643,7 @@ kit's SRAM Liberty at the typical corner and are estimates.
 Open items
 ----------
 
-The partition is signed off (run R11, and R8, R9 and R10 before it, all
+The partition is signed off (run R13, and R8 to R11 before it, all
 from clean checkouts). The top's whole sign-off reads SIGNOFF OPEN on one
 item; the others below are checks that were not run.
 
@@ -652,16 +654,18 @@ item; the others below are checks that were not run.
      - Run
      - Figure
    * - mutants of the top's testbench
-     - T10
+     - T12
      - 23 of 30 caught, against 26; the seven survivors and the reasoning for
        each are in ``signoff/pending``.
    * - the kit's extra DRC rules at the top
-     - T10
+     - T12, DX1
      - not run in the sign-off (``decks.extra_rules = false``); the
        latch-up part ran over six and a half hours on T8's layout. A
-       separate run on T10's layout is given in the run record.
+       separate run on T10's layout, whose figures T12 repeats (DX1), ended eight of
+       its nine DRC parts with 0 markers; its latch-up part had not ended
+       after four hours when the machine was replaced.
    * - the kit's density rules
-     - R11, T10
+     - R13, T12
      - not run at either level; the layouts have no metal fill.
    * - stuck-at coverage
      - -

@@ -22,3 +22,17 @@ exited 0 in 60 min 59 s: bench 18 of 18, coverage passed, and mutants open at
 23 of 30 at the top as listed in ``signoff/pending``. The time says nothing of
 an unloaded machine at the default of 8 cores a half.
 
+
+Run C4 ran ``bash .ci/run`` with ``CI=true`` in a fresh clone of commit
+7605771, with the machine's environment but no ``HOME``, at the defaults:
+the flow half at 8 cores and, since that commit, the function half at 12
+(``TEST_SIGNOFF_CORES``), while the last measurements of release 1.0's
+``make signoff`` (flat IR, the pattern replay, the top's shift simulation)
+shared the machine on two to four threads. Both halves of ``make test``
+exited 0 and ``.ci/run`` ended after 801 s (13 min 21 s): bench 460 s,
+coverage 513 s and mutants 782 s, open at 23 of 30 as listed in
+``signoff/pending``; the flow half's early runs gave SIGNOFF PARTIAL with
+every judged item passed. The landing CI runs before it, at 8 cores a half
+on an otherwise idle machine, took 1,867 to 2,200 s including the package
+install. A run of ``make test`` on this machine without ``.ci/run`` failed
+in its model tests (no pytest module), which ``.ci/run`` installs first.

@@ -421,3 +421,78 @@ the stage did not produce the figure.
      - 0 (main deck; extra rules not run)
      - 385,170
      - :doc:`r11_t10_release`
+   * - DX1
+     - f4366b8
+     - crdsa_sic
+     - the DRC check alone with the kit's extra rules on T10's GDS: eight of
+       nine parts ended with 0 markers, the latch-up part not ended after 4
+       hours when the machine was replaced; no verdict
+     - -
+     - -
+     - -
+     - -
+     - 8 of 9 parts 0, latch-up not ended
+     - -
+     - :doc:`r11_t10_release`
+   * - R12
+     - 2f3eccc
+     - sic_carrier
+     - repeat of release 1.0's ``make signoff``: SIGNOFF PASS with R11's
+       figures, database identical to R11's; the run was cut short in its
+       last step with its machine
+     - +0.096
+     - 0
+     - +0.079
+     - 0
+     - 0 (extra rules included)
+     - 560,033
+     - :doc:`r11_t10_release`
+   * - T11
+     - 2f3eccc
+     - crdsa_sic
+     - the repeat's top: SIGNOFF OPEN with T10's figures (mutants 23 of 30),
+       database identical to T10's; no exit status
+     - +0.137 (sign-off)
+     - 0
+     - +0.008 (sign-off)
+     - 0
+     - 0 (main deck; extra rules not run)
+     - 385,170
+     - :doc:`r11_t10_release`
+   * - R13
+     - 9487156
+     - sic_carrier
+     - release 1.0, ``make signoff`` from a clean checkout with an empty
+       ``build/``, ended with status 0: SIGNOFF PASS, every figure as R11
+     - +0.096
+     - 0
+     - +0.079
+     - 0
+     - 0 (extra rules included)
+     - 560,033
+     - :doc:`r13_t12_release`
+   * - T12
+     - 9487156
+     - crdsa_sic
+     - release 1.0's top: SIGNOFF OPEN (29 checks pass, mutants 23 of 30
+       open), every figure as T10; every measurement passes, whole-block
+       scan-shift power 103.60 against 149.76 mW
+     - +0.137 (sign-off)
+     - 0
+     - +0.008 (sign-off)
+     - 0
+     - 0 (main deck; extra rules not run)
+     - 385,170
+     - :doc:`r13_t12_release`
+   * - C4
+     - 7605771
+     - both
+     - ``bash .ci/run`` on a clean clone, no HOME, defaults (function half
+       at 12 cores): passes in 801 s beside release 1.0's last measurements
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`c1_ci`

@@ -1,7 +1,7 @@
 Release 1.0: ``make signoff`` from a clean checkout (R11, T10)
 ===============================================================
 
-Release 1.0 was made as ``make signoff FLOW_CORES=8 PARTITION_SIGNOFF_CORES=4
+Release 1.0 was first made as ``make signoff FLOW_CORES=8 PARTITION_SIGNOFF_CORES=4
 SIGNOFF_CORES=8`` in a fresh clone of commit d8705aa with an empty
 ``build/``, started at 14:08:48 UTC. The commit holds the post-route stage
 that repairs to +0.15 ns at its check (commit 05736f3, trial E2 of the
@@ -387,4 +387,5 @@ with status 0. Read while it ran:
 At 19:48 the run was in its last step, the top's shift simulation for the
 whole block's scan-shift power. The machine was replaced before the run
 ended; the run has no exit status, and its folder and log were lost. The
-release's run was made again, below.
+release's run was made again on commit 9487156 (runs R13 and T12, with
+their own record), and ended with status 0.

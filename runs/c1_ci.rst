@@ -36,3 +36,8 @@ every judged item passed. The landing CI runs before it, at 8 cores a half
 on an otherwise idle machine, took 1,867 to 2,200 s including the package
 install. A run of ``make test`` on this machine without ``.ci/run`` failed
 in its model tests (no pytest module), which ``.ci/run`` installs first.
+
+Run C5 repeated C4 on commit afeedb4 (the same ``make test``) on an idle
+machine: ``.ci/run`` passed in 801 s again (bench 469 s, coverage 521 s,
+mutants 781 s, open at 23 of 30), so the suite's time is set by its own
+simulations and not by the load that C4 shared the machine with.

@@ -496,3 +496,15 @@ the stage did not produce the figure.
      - -
      - -
      - :doc:`c1_ci`
+   * - C5
+     - afeedb4
+     - both
+     - ``bash .ci/run`` on a clean clone, no HOME, defaults, idle machine:
+       passes in 801 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`c1_ci`

@@ -162,3 +162,37 @@ sign-off (4 cores) 21:54 to 23:11:44, beside the top's build; top GDS
 the partition's, 23:11:44 to about 23:50, beside the scan shift, clock
 report and measurements, then the pattern replay, the stage times and the
 whole block's scan-shift power; end 00:42:50 UTC (3 hours 11 minutes).
+
+Closure by class
+----------------
+
+The table of the R11/T10 record, taken on to this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - T10
+     - T12 (release 1.0)
+   * - mutants caught, top / partition (bars 26 of 30 / 85%)
+     - 23 of 30 / 26 of 30 (R11)
+     - 23 of 30 / 26 of 30 (R13)
+   * - routing: minimum-area misses
+     - 0
+     - 0
+   * - electrical: failed items
+     - 0
+     - 0
+   * - crossings: unlisted
+     - 0
+     - 0
+   * - DRC markers of the top
+     - 0 (main deck)
+     - 0 (main deck; extra rules not run, DX1 on T10's layout: 8 of 9
+       parts 0, latch-up not ended)
+   * - setup and hold items below zero
+     - 0 (+0.137 / +0.008 ns)
+     - 0 (+0.137 / +0.008 ns)
+   * - flat timing, worst session
+     - +0.008 ns
+     - +0.008 ns

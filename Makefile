@@ -13,6 +13,7 @@ all: handoff
 -include flow/signoff.mk
 -include flow/views.mk
 -include tests/patterns/patterns.mk
+-include tests/atpg/atpg.mk
 
 # function: model, vectors, bench, coverage and mutants
 model-test:
@@ -31,7 +32,7 @@ reset-x:
 	bash tests/reset_x/run.sh
 
 test-function:
-	$(MAKE) --no-print-directory model-test cases-check table-check reset-x
+	$(MAKE) --no-print-directory model-test cases-check table-check reset-x atpg-self-check
 	$(MAKE) --no-print-directory signoff-function
 
 # flow: partition through placement with its checks, constraints of both levels before routing

@@ -62,7 +62,9 @@ stage-times:
 # The partition's sign-off runs beside the top's build, and the measurements beside the top's sign-off, whose
 # DRC takes the longest; the top's sign-off waits for the partition's, whose DRC and LVS it reads. The whole
 # block's scan-shift power comes last, since it reads the workload power from the top's sign-off report. The
-# measurements print lines such as "0 checks failed", so a failed target is marked by a line of its own.
+# measurements print lines such as "0 checks failed", so a failed target is marked by a line of its own. The
+# stuck-at patterns are generated, graded, replayed and held to the gate-level simulation on the netlists just
+# built, after the release sets' replay.
 PARTITION_SIGNOFF_CORES ?= 6
 signoff:
 	$(MAKE) --no-print-directory views-sic_carrier
@@ -75,7 +77,7 @@ signoff:
 	wait $$partition_job || status=1; \
 	cat $(signoff_folder)/sic_carrier.log; \
 	test $$status -eq 0 || exit 1; \
-	for target in scan-sic_carrier scan-crdsa_sic clocks-sic_carrier measure check-views patterns stage-times; do \
+	for target in scan-sic_carrier scan-crdsa_sic clocks-sic_carrier measure check-views patterns atpg stage-times; do \
 		$(MAKE) --no-print-directory $$target || echo "make target failed: $$target"; \
 	done > $(signoff_folder)/measure.log 2>&1 & measure_job=$$!; \
 	signoff run signoff/crdsa_sic.toml --record --out $(signoff_folder)/crdsa_sic -j $(SIGNOFF_CORES) || status=1; \

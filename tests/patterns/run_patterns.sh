@@ -7,7 +7,8 @@ fail() {
   exit 1
 }
 
-usage="usage: tests/patterns/run_patterns.sh [--self-check | --replay TOP_NETLIST PARTITION_NETLIST]"
+usage="usage: tests/patterns/run_patterns.sh [--self-check | --replay TOP_NETLIST PARTITION_NETLIST |
+  --model FOLDER TOP_NETLIST PARTITION_NETLIST [PREPARE_OPTION ...]]"
 mode=generate
 case "${1:-}" in
   "") ;;
@@ -16,10 +17,14 @@ case "${1:-}" in
     mode=replay
     [ $# -eq 3 ] || fail "$usage"
     ;;
+  --model)
+    mode=model
+    [ $# -ge 4 ] || fail "$usage"
+    ;;
   *) fail "$usage" ;;
 esac
 
-build=build/patterns
+build=${PATTERN_BUILD:-build/patterns}
 kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
 top_results=build/crdsa_sic/results/ihp-sg13g2/crdsa_sic/base
 partition_results=build/sic_carrier/results/ihp-sg13g2/sic_carrier/base
@@ -27,6 +32,8 @@ order=build/crdsa_sic/reports/ihp-sg13g2/crdsa_sic/base/scan_chains.txt
 threads=${PATTERN_THREADS:-3}
 golden_seed=${PATTERN_SEED:-11}
 replay_seed=${PATTERN_REPLAY_SEED:-13}
+cell_models=${PATTERN_CELLS:-delayed}
+optimization=${PATTERN_OPT:--O0}
 sets=(chain capture mbist)
 
 for tool in python3 verilator; do
@@ -56,6 +63,14 @@ build_model() {
   rm -rf "$folder/stimulus" "$folder/golden" "$folder/replay" "$folder"/*.pat
   mkdir -p "$folder"
   python3 tests/scan/liberty_models.py "$liberty" --output "$folder/cells.sv" > /dev/null || fail "no cell models"
+  case $cell_models in
+    delayed) ;;
+    zero-delay)
+      python3 tests/patterns/patterns.py cells "$folder/cells.sv" --output "$folder/cells.sv" ||
+        fail "no cell models without delay"
+      ;;
+    *) fail "PATTERN_CELLS is delayed or zero-delay, not $cell_models" ;;
+  esac
   python3 tests/patterns/patterns.py prepare --liberty "$liberty" --netlist "$top" "$partition" --build "$folder" \
     --blackbox "${macros[@]}" "$@" || fail "the netlists could not be prepared"
   mapfile -t simulated < "$folder/netlists.txt"
@@ -65,12 +80,13 @@ build_model() {
     return
   fi
   rm -rf "$folder/obj"
-  echo "building the simulation"
+  echo "building the simulation ($cell_models cell models, $optimization)"
   local start
   start=$(date +%s)
-  # compiled without optimization, which keeps the build of the whole block near ten minutes
+  # compiled without optimization by default, which keeps the build of the whole block with the delayed cell
+  # models near ten minutes
   verilator --binary --timing -j "$threads" --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
-    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+    -MAKEFLAGS "OPT_FAST=$optimization OPT_SLOW=-O0 OPT_GLOBAL=$optimization" \
     --timescale 1ns/1ps -DFUNCTIONAL --top-module pattern_replay_tb --Mdir "$folder/obj" -o replay \
     "$folder/cells.sv" "${srams[@]}" "${simulated[@]}" "$folder/pattern_replay_tb.sv" > "$folder/build.log" 2>&1 ||
     { grep -E "%Error" "$folder/build.log" | head -20; fail "the simulation did not build (see $folder/build.log)"; }
@@ -177,5 +193,9 @@ case $mode in
     replay "$build/replay" "$build/replay/run" "$build/chain.pat" "$build/capture.pat" "$build/mbist.pat" ||
       fail "the replay on $2 and $3 failed"
     echo "PATTERNS PASS"
+    ;;
+
+  model)
+    build_model "$2" "$3" "$4" "${@:5}"
     ;;
 esac

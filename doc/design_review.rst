@@ -241,3 +241,126 @@ the rules of this project. These findings came out of it.
        two entries into that frame's row clear, restarts with the number
        played in the round before, and no burst of the restarted frame is
        dropped as a repeat (the run fails on the RTL before the fix)
+
+Findings on release 1.0
+-----------------------
+
+Release 1.0 and its records (runs R13 and T12) were read against what a
+production test and a hand-off need. These findings came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The production test was a chain test, four random capture patterns and
+       memory BIST, and no stuck-at coverage was measured. A tester program
+       built from those sets screens out an unknown share of the defects in
+       141,000 cells, so the block could not be accepted for production test.
+     - serious
+     - Release 1.1 adds deterministic stuck-at patterns from the project's own
+       generator and their flat grade over the whole block, with a target of
+       95% test coverage and an aim of 98% (production test description,
+       section Stuck-at patterns).
+     - run A1 (97.73% test coverage of the whole block with 878 patterns),
+       and ``make atpg`` in release 1.1's ``make signoff`` (run A2)
+   * - G2
+     - The kit's latch-up rules have no verdict at the top. The sign-off
+       command leaves the extra rules out above 10,000 cells, and the separate
+       run of them on the top's layout (run DX1) did not end.
+     - minor
+     - Kept in the README's list of checks not run. The partitions run the
+       extra rules clean.
+     - the README, section Release
+   * - G3
+     - The top's bench catches 23 of 30 mutants against 85%, after three
+       rounds of added checks.
+     - minor
+     - Kept as a listed miss in ``signoff/pending``, with the reason for each
+       of the seven survivors.
+     - ``signoff/pending``
+
+Findings on the stuck-at test plan
+----------------------------------
+
+The plan for release 1.1's stuck-at test was read against the size of the
+block, the registry's SAT-based generator and the replay bench. These
+findings came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A generator that keeps a table of every pattern against every fault,
+       copies the network for each target, has no time limit and writes
+       nothing until it ends cannot take the whole block. At about 64 MB a
+       target, a million faults exhaust 48 GB after some 700 targets and
+       nothing is kept.
+     - serious
+     - The project's own generator works in batches of 8,192 target faults,
+       each with a time limit, under a memory limit for the whole run. A
+       block of random patterns is graded first, the simulator drops the
+       faults that every 64 patterns detect, and each finished batch writes
+       its patterns. The registry's generator is not used.
+     - run A1's table of batches (production test description, section
+       Stuck-at patterns): four batches, 49 s in all at eight threads
+   * - T2
+     - A generator whose view exposes every flop's enable and reset as an
+       observed output, and which takes no constraint or mask, counts faults
+       seen only at masked flops, at clock-gate enables, at resets held at 1
+       or at the flop ahead of the falling-edge ``tdo`` register as detected,
+       where the test does not.
+     - serious
+     - The generator and the grader share one view, which is the test's:
+       test-mode pins, resets and functional inputs are constants, masked
+       flops, ``tdo`` and the flop ahead of it are not observed, and a gated
+       flop is a hold multiplexer.
+     - run A1: the detected share rises with every batch that keeps
+       patterns, and the grader check agrees on all 240 sampled faults
+   * - T3
+     - A count that takes the reset pins and the logic in front of the macros
+       out of the denominator, and gives no credit for the scan path, hides
+       some 19,000 reset-pin faults and the macros' input logic while a tenth
+       of the list (scan inputs, enables, clock pins, clock and scan-enable
+       trees) goes uncredited.
+     - serious
+     - Only unused, tied and proved redundant faults leave the denominator.
+       The chain test is credited for the shift path, and a reset pattern
+       tests the reset pins.
+     - run A1's coverage table by class and level
+   * - T4
+     - The replay bench takes 65,536 vectors (54 patterns) a file and runs
+       about 9 vectors a second on the routed netlists, and a forced fault
+       needs a rebuild and cannot model a branch pin. A thousand patterns
+       need about 70 core-hours, and checking one undetected fault means
+       replaying the whole set.
+     - serious
+     - The expected values come from the project's simulator. The whole set
+       is replayed fault-free in files within the limit, side by side, on
+       cell models without clock-to-output delay, and the grader is checked on
+       sampled fault and pattern pairs in one build whose fault sites are
+       selected at run time, each pin on its own.
+     - run A1: 17 files, 14,870,005 bits compared without a mismatch, and
+       the grader check on 120 detected and 120 undetected faults
+   * - T5
+     - Patterns made per level clash at the partition boundary. A partition
+       view takes its inputs as free and the top view takes the partitions'
+       outputs as free, so a merged load that sets the flops driving
+       ``job_*``, ``smp_*``, ``ctl_*`` or ``cln_ready`` for one level's test
+       breaks the other's.
+     - serious
+     - The generator works on one flat view of the whole block, so a pattern
+       for a partition fault sets the partition's inputs through the top's
+       flops, and the figure is the flat grade of the whole set.
+     - the flat grade of run A1 (top 94.91%, partitions 98.14%)

@@ -282,7 +282,10 @@ Scan
    * - port timing
      - 16 ns input and output delay on every port in shift and capture
    * - resets
-     - held inactive by the tester
+     - held inactive by the tester, but for the stuck-at set's reset pattern
+   * - functional inputs
+     - held at 0 by the chip in the scan modes, since the stuck-at set is
+       graded with them at 0
    * - chain order
      - a file delivered with the hand-off, giving each chain's flops in
        shift order and its length

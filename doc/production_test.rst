@@ -6,9 +6,10 @@ every flop of the top and of the four partition instances, and through a
 memory BIST of its 18 SRAM macros, which is started and read through the TAP.
 The chain structure is given in the architecture specification, section
 Test, and the TAP and BIST registers in the interface specification,
-sections TAP and Memory BIST. Three pattern sets are written from the final
+sections TAP and Memory BIST. Four pattern sets are written from the final
 netlists and replayed on them in simulation: a chain test, random capture
-patterns, and the memory BIST through the TAP.
+patterns, the memory BIST through the TAP, and the deterministic stuck-at
+patterns.
 
 Modes
 -----
@@ -509,11 +510,17 @@ Pattern sets
      - 2,228
      - ``tck`` 20 MHz, ``clk`` 105 MHz
      - 111.4 us
+   * - stuck-at
+     - 878 patterns (a reset pattern and 877 capture patterns), each load
+       overlapped with the previous unload, then the last unload
+     - 1,046,886
+     - ``test_clk`` 25 MHz
+     - 41.875 ms
    * - all
      -
-     - 12,998
+     - 1,059,884
      -
-     - 542.2 us
+     - 42.418 ms
 
 The expected values come from a simulation of the final netlists from a
 random initial state, with the macros on the kit's behavioural models. A
@@ -535,17 +542,345 @@ the scan input of one top flop of chain 5
 to 0, the chain set failed with 1,814 mismatches, all on ``scan_out[5]``, the
 capture set with 2,198, and the mbist set passed.
 
-Not done
---------
+Stuck-at patterns
+-----------------
 
-No ATPG tool is installed on this machine, so no deterministic patterns were
-generated and the stuck-at and transition fault coverage of the block is not
-measured. The capture set is a small number of random patterns that prove
-the shift and capture procedures and the expected-value flow on the final
-netlists, and it is no estimate of coverage. In the capture set the
-functional inputs are held at 0 and the functional outputs are not compared,
-and the capture runs at the 25 MHz of ``test_clk``, so no at-speed test is
-included. The macros are tested only by the memory BIST, without a
-retention or diagnosis mode, and a failing macro is reported by its fail bit
-alone. The AHB-Lite reading of the BIST result is given above but is not
-part of the pattern sets.
+The stuck-at set is made by the project's own fault simulator and generator
+(``tests/atpg``) on the final netlists of both levels, flattened into one
+capture view of the whole block. ``make atpg`` builds the view, generates the
+patterns, grades them, writes the pattern files and replays them, and checks
+the grader against the replay. ``make signoff`` runs it on the netlists that
+it has just built.
+
+Fault list
+~~~~~~~~~~
+
+Every input and output pin of every standard cell carries a stuck-at-0 and a
+stuck-at-1 fault, and each of the four partition instances is counted on its
+own. The netlists hold no fill, decap, antenna or tap cell. Faults are not
+collapsed, so every figure below counts pin faults, and the simulator grades
+each one by itself.
+
+Test view
+~~~~~~~~~
+
+The view applies the test as the tester does. ``test_mode`` is 1, the resets
+are 1 outside the reset pattern, and every functional input is 0, as the
+integration notes require in the scan modes (section Scan). The functional
+outputs are not observed. Each flop's loaded value is an input of the view and
+its next state, the value it takes on the one capture pulse, is an output. A
+flop behind a clock gate takes its own value when the gate's enable
+(``GATE`` or ``SCE``) is 0, because the gate's latch holds the enable that
+the loaded state gives. The macros' read data is simulated as unknown, so a
+flop whose next state depends on it is masked in that pattern. The ``tdo`` register, which captures on the
+falling edge, and the flop ahead of it, whose captured value the first unload
+pulse overwrites, are not observed. The lockup latches are transparent while
+``test_clk`` is low and pass their data input.
+
+A reset pattern loads every flop with 1, pulses ``rst_n``, ``hresetn`` and
+``trst_n`` with ``test_clk`` low, and unloads. It detects a reset pin that does
+not clear its flop, since the reset synchronizers pass the pins straight to
+the registers in test mode.
+
+The chain test is graded by one shift pulse from each of the six states that
+it passes through (all 0, all 1 and the four phases of 0011), with
+``scan_en`` at 1 and every flop observed. This covers the scan inputs, the
+scan enables and the scan path between the flops. A fault on the clock path
+of a chain flop stops the shift, so the clock pins of the flops and of the
+clock gates, the cells of the ``test_clk`` trees up to them, the test inputs
+of the clock multiplexers and the lockup latches' gates held opaque are
+credited to the chain test. The select of a clock multiplexer must be at its
+test value in the shift. A fault that reaches the shift path in one of the
+six states without changing a next state is possibly detected (see
+Coverage).
+
+Generation
+~~~~~~~~~~
+
+The generator first grades one block of 64 random patterns, then makes the
+rest by PODEM on the faults that are still undetected. It works in batches
+of 8,192 target faults, each with a time limit of 600 seconds, and under a
+memory limit of 16 GB. Each pattern is aimed at one primary fault and at as
+many secondary faults as its free inputs allow, and is then filled at
+random. The simulator grades every 64 patterns and drops the faults that
+they detect before the next ones are made, and the patterns of every
+finished batch are written out. Because the search and the simulation work
+on the flat view, a pattern for a partition fault sets the partition's inputs
+through the top's flops and observes its outputs at the top's flops. At the
+end the set is graded again in reverse order and every pattern that then
+detects nothing new is dropped. The results do not depend on the thread
+count.
+
+A fault that the search cannot detect with its inputs free (every flop, port
+and macro output a free input, every flop, output and macro input observed)
+is proved redundant. Random simulation with every input free must not detect
+any fault so proved, or the grade fails. A fault that no search under the
+test's constraints can detect is listed as untestable in the test view and
+stays in the denominator.
+
+Run A1 made the set in 49 s at eight threads. The percentages are of the
+1,075,192 simulated faults, without the chain test's clock credit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Targets
+     - Patterns kept
+     - Newly detected
+     - Untestable
+     - Aborted
+     - Detected
+     - Time
+   * - chain test and reset pattern
+     - -
+     - 1
+     - -
+     - -
+     - -
+     - 13.98%
+     - 0 s
+   * - random block
+     - -
+     - 64
+     - -
+     - -
+     - -
+     - 82.770%
+     - 1 s
+   * - batch 0
+     - 8,192
+     - 593
+     - 157,759
+     - 6,953
+     - 551
+     - 97.443%
+     - 18 s
+   * - batch 1
+     - 8,192
+     - 149
+     - 449
+     - 7,041
+     - 884
+     - 97.484%
+     - 13 s
+   * - batch 2
+     - 8,192
+     - 88
+     - 268
+     - 7,180
+     - 859
+     - 97.509%
+     - 11 s
+   * - batch 3
+     - 3,479
+     - 0
+     - 0
+     - 3,397
+     - 82
+     - 97.509%
+     - 4 s
+
+Reverse-order compaction then kept 878 of the 895 patterns. Grading the
+set, with the proofs of the undetected faults, takes under a minute at
+eight threads.
+
+Pattern files and replay
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade writes the set as a list of patterns with the load and expected
+unload of every chain member (``build/atpg/patterns.txt``). Each capture
+pattern is a load, a cycle with ``scan_en`` at 0 and no pulse, the capture
+pulse, a cycle with ``scan_en`` back at 1, and the unload overlapped with
+the next load. In the reset pattern ``scan_en`` stays at 1, and
+``rst_n``, ``hresetn`` and ``trst_n`` are low for one cycle without a pulse
+and high again in the next, in place of the capture. On a tester the set is one sequence of 1,046,886 vectors, 41.875 ms
+at 25 MHz.
+
+For the replay the list is written as pattern files of the format above,
+each within the bench's limit of 65,536 vectors, and the files run side by
+side on the final netlists with cell models that have no clock-to-output
+delay. In run A1 the 17 files (1,065,910 vectors) compared 14,870,005 bits
+without a mismatch, in 64 s at six jobs and 333 s of CPU, after a build of
+the simulation of 113 s.
+
+Coverage
+~~~~~~~~
+
+Test coverage is the detected faults over all faults less the tied, unused
+and proved redundant ones. Fault coverage is the detected faults over all
+faults. The faults that the test-mode pin values or the macros' unknown
+data make untestable stay in the denominator.
+
+The figures are those of run A1, on the release netlists (netlists digest
+``f2fcb69e``), with the 878 patterns that it generated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Faults
+     - Detected
+     - Test coverage
+     - Fault coverage
+   * - top ``crdsa_sic`` without partitions
+     - 144,314
+     - 136,033
+     - 94.91%
+     - 94.26%
+   * - four partition instances
+     - 991,944
+     - 968,576
+     - 98.14%
+     - 97.64%
+   * - whole block
+     - 1,136,258
+     - 1,104,609
+     - 97.73%
+     - 97.21%
+
+The faults by class, as ``make atpg-grade`` writes them to
+``build/atpg/grade/coverage.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Top
+     - Partitions
+     - Block
+   * - detected by the capture patterns
+     - 103,457
+     - 794,654
+     - 898,111
+   * - detected by the reset pattern
+     - 3,747
+     - 21,552
+     - 25,299
+   * - detected by the chain test, simulated
+     - 18,887
+     - 106,114
+     - 125,001
+   * - detected by the chain test, clock path credited
+     - 9,942
+     - 46,256
+     - 56,198
+   * - excluded, tied
+     - 190
+     - 2,388
+     - 2,578
+   * - excluded, unused (outputs without load)
+     - 708
+     - 1,440
+     - 2,148
+   * - excluded, proved redundant
+     - 85
+     - 1,192
+     - 1,277
+   * - undetected, possibly detected on the shift path
+     - 121
+     - 4,010
+     - 4,131
+   * - undetected, possibly detected in capture or reset
+     - 181
+     - 0
+     - 181
+   * - undetected, held by the scan-mode pin values
+     - 1,502
+     - 32
+     - 1,534
+   * - undetected, seen only at macro inputs
+     - 2,533
+     - 6,016
+     - 8,549
+   * - undetected, seen only at functional outputs
+     - 556
+     - 0
+     - 556
+   * - undetected, no observation point
+     - 16
+     - 0
+     - 16
+   * - undetected, blocked by macro data or pin values
+     - 1,902
+     - 6,500
+     - 8,402
+   * - undetected, aborted by the search
+     - 433
+     - 1,702
+     - 2,135
+   * - undetected, clock pins off the shift path
+     - 54
+     - 88
+     - 142
+
+A possibly detected fault gives an unknown value where the fault-free value
+is known. On the shift path this is a fault that reaches a scan input, scan
+enable or clock-gate enable of a chain flop in a shift state (a flop's
+``SCE`` stuck at 0, for instance, which makes it shift its functional input).
+It acts on every shift of the loads and unloads, whose states the one-pulse
+grade of the chain test does not model, and the tester will usually see it.
+It gets no credit. The faults untestable in the test view that a search with
+every input free detects are sorted by where the free search sees them: at
+the macros' inputs, at the functional outputs, nowhere observable, or at a
+flop that the test view reaches only through macro data or pin values. The
+aborted faults lie in the solver, the replica scheduler and the regenerator.
+A search with 4,096 backtracks instead of 256 detected 419 more of them for
+222 more patterns, which was not kept.
+
+The aim of 98% is missed at the top, where the logic in front of the two
+SRAMs and the read and compare paths of the memory BIST and the frame
+stores make up most of the undetected faults. The target of 95% for the
+whole block is met, so no observation points were added.
+
+Grader check
+~~~~~~~~~~~~
+
+The grader is held to the gate-level simulation on a sample of faults:
+120 that it calls detected by a capture or reset pattern and 120 that it
+calls undetected (possibly detected faults are not sampled), drawn by
+``make atpg-grade`` with seed 20261223 into ``build/atpg/sample.txt``. The
+sampled sites are built into one copy of the final netlists, each on its own
+pin, with the fault selected at run time (``+fault=K``). Every detected
+fault is replayed on the pattern that first detects it and every undetected
+one on a pattern drawn by the same seed, and each pattern is also replayed
+without a fault. A detected fault must mismatch and an undetected one must
+not.
+
+In run A1 the 155 patterns replayed without a fault and all 240 faults agree
+with the grader (120 and 120), in 89 s at six jobs (478 s of CPU). The two
+samples before it failed the check. In the first, 20 faults that the grader
+called undetected mismatched in hundreds of unload bits: 19 were a flop's
+scan enable stuck at 0 and one the input of a buffer of the scan-enable tree
+(``u_part2/place12718``). In the second, after unknown values at
+observed points were classed as possibly detected, 12 such faults still
+mismatched on flops whose functional input and scan predecessor carry the
+same value in each one-pulse state of the chain test. The grader now classes
+every fault that reaches the shift path in a shift state as possibly
+detected, which lowered the test coverage from 97.74% to 97.73%, because
+106 faults that the free search had called redundant act on the shift path.
+
+``make atpg-replay-self-check`` runs the converter on a load line one member
+short and on a list without its end line, replays a list with one unload
+value inverted, and checks a sample that claims a tied pin and a wrong stuck
+value detected. Each must fail, and in run A1 each did.
+
+Not covered
+-----------
+
+The stuck-at set, the chain test and the memory BIST leave these untested:
+
+- transition and path-delay faults. Every capture is one pulse of
+  ``test_clk`` at 25 MHz, so no at-speed test is included.
+- the undetected classes in the table above, 25,646 faults in all, and the
+  possibly detected faults get no credit.
+- the SRAM macros' own arrays and decoders beyond March C-. There is no
+  retention or diagnosis mode, and a failing macro is reported by its fail
+  bit alone.
+- bridging, open and IDDQ faults, which were not modelled.
+- the AHB-Lite reading of the BIST result, which is given above but is not
+  part of the pattern sets.
+
+The replay of the stuck-at set uses cell models without clock-to-output
+delay, so it checks the expected values and not the timing. The timing of
+the shift and capture modes at 25 MHz is the sign-off's static timing.

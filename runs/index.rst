@@ -508,3 +508,16 @@ the stage did not produce the figure.
      - -
      - -
      - :doc:`c1_ci`
+   * - A1
+     - 2e253ca
+     - both
+     - stuck-at patterns on the release netlists: 878 patterns, test
+       coverage 97.73% of the whole block, replay without mismatch, grader
+       check 240 of 240 after two failed samples
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`a1_stuck_at`

@@ -7,11 +7,13 @@ partition_results = build/sic_carrier/results/ihp-sg13g2/sic_carrier/base
 partition_clocks = build/sic_carrier/reports/ihp-sg13g2/sic_carrier/base/clock_6_final.txt
 
 # The flow rebuilds by file dates, which say nothing about the partition's views. The top's layout is
-# discarded, synthesis kept, whenever their content differs from the views that it was built on.
+# discarded, synthesis kept, whenever their content differs from the views that it was built on. The flow
+# writes the GDS again on every run with the time in its headers, so its digest leaves the dates out.
 top-views:
 	@mkdir -p build/crdsa_sic
-	@cat $(partition_results)/sic_carrier.lef $(partition_results)/sic_carrier_*.lib $(partition_results)/6_final.gds \
-		$(partition_clocks) | sha1sum > build/crdsa_sic/partition_views.new
+	@set -o pipefail; gds=$$($(PYTHON) flow/scripts/gds_digest.py $(partition_results)/6_final.gds) || exit 1; \
+		{ cat $(partition_results)/sic_carrier.lef $(partition_results)/sic_carrier_*.lib $(partition_clocks) && \
+		echo "$${gds%% *}"; } | sha1sum > build/crdsa_sic/partition_views.new
 	@if ! cmp -s build/crdsa_sic/partition_views.new build/crdsa_sic/partition_views.sha1; then \
 		echo "partition views changed, the top is laid out again"; \
 		rm -f $(top_results)/[2-6]_* build/crdsa_sic/logs/ihp-sg13g2/crdsa_sic/base/[2-6]_*; \

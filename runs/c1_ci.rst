@@ -41,3 +41,12 @@ Run C5 repeated C4 on commit afeedb4 (the same ``make test``) on an idle
 machine: ``.ci/run`` passed in 801 s again (bench 469 s, coverage 521 s,
 mutants 781 s, open at 23 of 30), so the suite's time is set by its own
 simulations and not by the load that C4 shared the machine with.
+
+Run C6 ran ``.ci/run`` on a clean clone of commit 6fc754a with an empty
+environment but for PATH and the kit and flow variables, on an otherwise
+idle machine. ``make test`` now also runs the stuck-at engine's self-check
+(``make atpg-self-check``: a small netlist with 22 known faults, a wrong
+list of classes and patterns of other netlists, both refused), and
+``.ci/run`` installs g++ where it is missing. Both halves exited 0 and
+``.ci/run`` ended after 684 s (11:22:03 to 11:33:27 UTC), ATPG SELF-CHECK
+PASS among them; mutants stay open at 23 of 30.

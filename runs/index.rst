@@ -521,3 +521,42 @@ the stage did not produce the figure.
      - -
      - -
      - :doc:`a1_stuck_at`
+   * - R14
+     - 2e253ca
+     - sic_carrier
+     - release 1.1, ``make signoff`` from a clean checkout on the build of
+       7352f7f (same flow inputs), ended with status 0: SIGNOFF PASS, every
+       figure as R13
+     - +0.096
+     - 0
+     - +0.079
+     - 0
+     - 0 (extra rules included)
+     - 560,033
+     - :doc:`r14_t13_release`
+   * - T13
+     - 2e253ca
+     - crdsa_sic
+     - release 1.1's top, laid out again and equal to T12's byte for byte
+       but dates: SIGNOFF OPEN (mutants 23 of 30), every figure as T12;
+       every measurement passes; stuck-at run A2 as A1
+     - +0.137 (sign-off)
+     - 0
+     - +0.008 (sign-off)
+     - 0
+     - 0 (main deck; extra rules not run)
+     - 385,170
+     - :doc:`r14_t13_release`
+   * - C6
+     - 6fc754a
+     - both
+     - ``bash .ci/run`` on a clean clone, empty environment but PATH and the
+       kit and flow variables, idle machine: passes in 684 s, the stuck-at
+       engine's self-check included
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`c1_ci`

@@ -37,15 +37,34 @@ module ahb_regs (
   logic        core_access;
   logic [5:0]  index;
   logic        acknowledge_sync;
+  logic        core_up;
+  logic        settled;
   logic        read_id;
 
-  // the acknowledge synchronizer is reset with the core and not with hresetn, so that an acknowledge
-  // still standing after an ahb reset is seen and waited for
+  // The core's reset reaches this domain as core_rst_n, which falls asynchronously with rst_n. It is read
+  // only through a two-flop synchronizer, so the slave decides on core_up alone, a register of this domain.
+  // The acknowledge synchronizer is reset with this domain. Both synchronizers start sampling when the
+  // domain leaves reset, and settled rises once they have sampled twice: until then a core access waits,
+  // so that an acknowledge still standing after an ahb reset is seen and waited for.
+  sync_2ff u_core_up_sync (
+    .clk      (hclk),
+    .rst_n    (hresetn),
+    .async_in (core_rst_n),
+    .sync_out (core_up)
+  );
+
   sync_2ff u_acknowledge_sync (
     .clk      (hclk),
-    .rst_n    (core_rst_n),
+    .rst_n    (hresetn),
     .async_in (acknowledge),
     .sync_out (acknowledge_sync)
+  );
+
+  sync_2ff u_settled (
+    .clk      (hclk),
+    .rst_n    (hresetn),
+    .async_in (1'b1),
+    .sync_out (settled)
   );
 
   // request payload
@@ -81,10 +100,11 @@ module ahb_regs (
           hreadyout <= 1'b1;
           hresp <= 1'b0;
           hrdata <= '0;
+          request <= 1'b0;
           if (address_phase) begin
             hreadyout <= 1'b0;
             read_id <= (index == 6'd0) & ~hwrite;
-            if (bad_access || (core_access && !core_rst_n)) begin
+            if (bad_access || (core_access && settled && !core_up)) begin
               hresp <= 1'b1;
               state <= Error;
             end else if (core_access) begin
@@ -98,27 +118,30 @@ module ahb_regs (
         Local: begin
           hreadyout <= 1'b1;
           hrdata <= read_id ? IdValue : '0;
+          request <= 1'b0;
           state <= Ready;
         end
 
         Error: begin
           hreadyout <= 1'b1;
+          request <= 1'b0;
           state <= Ready;
         end
 
         // write data is valid in the data phase; the previous handshake must have returned to zero
         CoreStart: begin
-          if (!core_rst_n) begin
+          request <= 1'b0;
+          if (settled && !core_up) begin
             hresp <= 1'b1;
             state <= Error;
-          end else if (!acknowledge_sync) begin
+          end else if (settled && !acknowledge_sync) begin
             request <= 1'b1;
             state <= CoreWait;
           end
         end
 
         CoreWait: begin
-          if (!core_rst_n) begin
+          if (!core_up) begin
             request <= 1'b0;
             hresp <= 1'b1;
             state <= Error;
@@ -133,6 +156,8 @@ module ahb_regs (
         default: begin
           state <= Ready;
           hreadyout <= 1'b1;
+          hresp <= 1'b0;
+          request <= 1'b0;
         end
       endcase
     end

@@ -34,7 +34,9 @@ module core_regs (
   localparam int Counters = 34;
   localparam int FirstCounterIndex = 6;
 
+  logic            settled;
   logic            request_sync;
+  logic            armed;
   logic            access;
   logic [5:0]      index;
   logic            write;
@@ -61,12 +63,31 @@ module core_regs (
   logic [31:0]               selected;
 
   // request handshake
+  // A request is served only once the synchronized request has been seen low since the core reset (armed).
+  // settled rises when the synchronizer, which starts sampling as the core leaves reset, has sampled twice.
+  // A request that stood across a core reset, however short, is therefore never served after it; the AHB
+  // side ends that access with ERROR and drops the request, which arms the core for the next one.
   sync_2ff u_request_sync (
     .clk      (clk),
     .rst_n    (rst_n),
     .async_in (request),
     .sync_out (request_sync)
   );
+
+  sync_2ff u_settled (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (1'b1),
+    .sync_out (settled)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (settled && !request_sync) begin
+      armed <= 1'b1;
+    end
+  end
 
   // the payload is held by the ahb side while the request stands, and is taken once it is seen here
   always_ff @(posedge clk or negedge rst_n) begin
@@ -76,8 +97,8 @@ module core_regs (
       write <= 1'b0;
       data <= '0;
     end else begin
-      access <= request_sync & ~acknowledge & ~access;
-      if (request_sync && !acknowledge && !access) begin
+      access <= request_sync & armed & ~acknowledge & ~access;
+      if (request_sync && armed && !acknowledge && !access) begin
         index <= request_index;
         write <= request_write;
         data <= request_data;

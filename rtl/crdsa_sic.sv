@@ -93,6 +93,8 @@ module crdsa_sic (
   logic [3:0]       enable;
   logic [3:0]       evt_sof;
   logic [3:0]       evt_swap;
+  logic [3:0]       discard_taken;
+  logic [3:0]       writer_abandon;
   logic [3:0][3:0]  evt_frame;
   logic [3:0]       evt_job_done;
   logic [3:0]       evt_job_drop;
@@ -186,6 +188,19 @@ module crdsa_sic (
   assign smp2_ready = port_ready[2];
   assign smp3_ready = port_ready[3];
 
+  // A partition's writer abandons the frame that it fills at the first sample that it takes while its
+  // carrier is disabled, an edge after the sample is handed over, and reports its frame events an edge after
+  // that. writer_abandon follows it at the same depth, so the top's frame state sees the events in order.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      discard_taken <= '0;
+      writer_abandon <= '0;
+    end else begin
+      discard_taken <= sample_valid & sample_ready & ~enable;
+      writer_abandon <= discard_taken;
+    end
+  end
+
   // bursts and dispatch
   replica_scheduler u_replica_scheduler (
     .clk             (core_clk),
@@ -204,6 +219,7 @@ module crdsa_sic (
     .queued_slots    (queued_slots),
     .evt_sof         (evt_sof),
     .evt_swap        (evt_swap),
+    .writer_abandon  (writer_abandon),
     .evt_frame       (evt_frame),
     .bist_mode       (bist_mode),
     .bist_enable     (bist_enable),

@@ -15,6 +15,7 @@ module replica_scheduler (
   output logic [3:0][15:0] queued_slots,
   input  logic [3:0]       evt_sof,
   input  logic [3:0]       evt_swap,
+  input  logic [3:0]       writer_abandon,
   input  logic [3:0][3:0]  evt_frame,
   input  logic             bist_mode,
   input  logic             bist_enable,
@@ -52,6 +53,7 @@ module replica_scheduler (
 
   logic [3:0]      sof;
   logic [3:0]      swap;
+  logic [3:0]      abandon;
   logic [3:0][3:0] frame;
   logic [3:0][3:0] engine_frame;
   logic [3:0][3:0] filling_frame;
@@ -126,7 +128,9 @@ module replica_scheduler (
   logic              dispatch_start;
 
   logic [Entries-1:0] swap_drop;
-  logic [3:0][3:0]    stale_at_swap;
+  logic [Entries-1:0] held_drop;
+  logic [Entries-1:0] frame_drop;
+  logic [3:0][3:0]    stale_at_frame;
   logic [3:0]         stale_at_check;
 
   // partition frame events
@@ -134,17 +138,20 @@ module replica_scheduler (
     if (!rst_n) begin
       sof <= '0;
       swap <= '0;
+      abandon <= '0;
       frame <= '0;
     end else begin
       sof <= evt_sof & {4{~halt}};
       swap <= evt_swap & {4{~halt}};
+      abandon <= writer_abandon & {4{~halt}};
       frame <= evt_frame;
     end
   end
 
-  assign carrier_event = (sof | swap) != '0;
+  assign carrier_event = (sof | swap | abandon) != '0;
 
-  // frame state per carrier
+  // frame state per carrier; a writer abandons its frame at the first sample that it takes while its carrier
+  // is disabled, and writer_abandon reports that at the depth of the partition's frame events
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_valid <= '0;
@@ -156,6 +163,9 @@ module replica_scheduler (
       writer_filling <= '0;
     end else begin
       for (int n = 0; n < 4; n++) begin
+        if (abandon[n]) begin
+          writer_filling[n] <= 1'b0;
+        end
         if (swap[n]) begin
           engine_valid[n] <= 1'b1;
           engine_frame[n] <= frame[n];
@@ -434,17 +444,20 @@ module replica_scheduler (
     .read_data       (table_read_data)
   );
 
-  // bursts dropped at a swap: queued ones of the abandoned frame, and held ones whose frame was abandoned
+  // bursts dropped at a swap: queued ones of the abandoned frame, and held ones whose frame was abandoned;
+  // held bursts are also dropped while their carrier is disabled and when its writer abandons its frame
   always_comb begin
     for (int e = 0; e < Entries; e++) begin
       swap_drop[e] = swap[header[e][1:0]]
                    & ((state[e] == Ready) | (state[e] == Held))
                    & (header[e][5:2] != frame[header[e][1:0]]);
+      held_drop[e] = (state[e] == Held) & (~enable[header[e][1:0]] | abandon[header[e][1:0]]);
+      frame_drop[e] = swap_drop[e] | held_drop[e];
     end
     for (int n = 0; n < 4; n++) begin
-      stale_at_swap[n] = '0;
+      stale_at_frame[n] = '0;
       for (int e = 0; e < Entries; e++) begin
-        stale_at_swap[n] = stale_at_swap[n] + 4'(swap_drop[e] & (header[e][1:0] == 2'(n)));
+        stale_at_frame[n] = stale_at_frame[n] + 4'(frame_drop[e] & (header[e][1:0] == 2'(n)));
       end
     end
   end
@@ -486,7 +499,7 @@ module replica_scheduler (
       end
 
       for (int e = 0; e < Entries; e++) begin
-        if (swap_drop[e]) begin
+        if (frame_drop[e]) begin
           state[e] <= Free;
         end else if (state[e] == Held && swap[header[e][1:0]]) begin
           state[e] <= Ready;
@@ -542,7 +555,7 @@ module replica_scheduler (
       drop_malformed <= rx_drop_malformed;
       dispatched <= {3'd0, dispatch_start} << look_carrier;
       for (int n = 0; n < 4; n++) begin
-        drop_stale[n] <= stale_at_swap[n] + 4'(stale_at_check[n]);
+        drop_stale[n] <= stale_at_frame[n] + 4'(stale_at_check[n]);
       end
       drop_repeat <= {3'd0, look_end & lookup_repeat} << look_carrier;
     end

@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
-.PHONY: all test test-function test-flow model-test cases-check table-check signoff-function reset-x
+.PHONY: all test test-function test-flow model-test cases-check table-check signoff-function reset-x reset-data
 
 all: handoff
 
@@ -31,8 +31,11 @@ signoff-function:
 reset-x:
 	bash tests/reset_x/run.sh
 
+reset-data:
+	bash tests/reset_data/run.sh
+
 test-function:
-	$(MAKE) --no-print-directory model-test cases-check table-check reset-x atpg-self-check
+	$(MAKE) --no-print-directory model-test cases-check table-check reset-x reset-data atpg-self-check
 	$(MAKE) --no-print-directory signoff-function
 
 # flow: partition through placement with its checks, constraints of both levels before routing

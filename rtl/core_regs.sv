@@ -111,14 +111,17 @@ module core_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
-      read_data <= '0;
-    end else begin
-      if (access) begin
-        acknowledge <= 1'b1;
-        read_data <= selected;
-      end else if (!request_sync) begin
-        acknowledge <= 1'b0;
-      end
+    end else if (access) begin
+      acknowledge <= 1'b1;
+    end else if (!request_sync) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  // read data has no reset, so that a core reset never changes it while the AHB side may be taking it
+  always_ff @(posedge clk) begin
+    if (access) begin
+      read_data <= selected;
     end
   end
 

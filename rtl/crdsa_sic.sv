@@ -115,6 +115,8 @@ module crdsa_sic (
   logic             mbist_done;
   logic [17:0]      mbist_fail;
   logic [15:0]      mbist_cycles;
+  logic [17:0]      mbist_report_fail;
+  logic [15:0]      mbist_report_cycles;
   logic             engine_run;
   logic             engine_done;
   logic [1:0]       engine_fail;
@@ -479,8 +481,8 @@ module crdsa_sic (
     .start_acknowledge (tap_start_acknowledge),
     .mbist_active      (mbist_active),
     .mbist_done        (mbist_done),
-    .mbist_fail        (mbist_fail),
-    .mbist_cycles      (mbist_cycles)
+    .mbist_fail        (mbist_report_fail),
+    .mbist_cycles      (mbist_report_cycles)
   );
 
   mbist_ctrl u_mbist_ctrl (
@@ -503,7 +505,9 @@ module crdsa_sic (
     .engine_busy       (engine_busy),
     .done              (mbist_done),
     .fail              (mbist_fail),
-    .cycles            (mbist_cycles)
+    .cycles            (mbist_cycles),
+    .report_fail       (mbist_report_fail),
+    .report_cycles     (mbist_report_cycles)
   );
 
   bist_engine #(

@@ -18,7 +18,9 @@ module mbist_ctrl (
   input  logic            engine_busy,
   output logic            done,
   output logic [17:0]     fail,
-  output logic [15:0]     cycles
+  output logic [15:0]     cycles,
+  output logic [17:0]     report_fail,
+  output logic [15:0]     report_cycles
 );
 
   typedef enum logic [2:0] {
@@ -142,6 +144,15 @@ module mbist_ctrl (
 
         default: state <= Idle;
       endcase
+    end
+  end
+
+  // The TAP takes the result from this copy, which has no reset, so that a core reset at the moment when
+  // the TAP loads its shadow cannot change the bits under it.
+  always_ff @(posedge clk) begin
+    if (state == Run && tap_up && all_done) begin
+      report_fail <= {engine_fail, partition_fail_q};
+      report_cycles <= cycles + 16'd1;
     end
   end
 

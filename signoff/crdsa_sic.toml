@@ -107,7 +107,7 @@ from = ["rst_n"]
 to = ["u_test_clocking.u_ahb_core_reset.stage1", "u_test_clocking.u_ahb_core_reset.stage2",
       "u_test_clocking.u_core_reset.stage1", "u_test_clocking.u_core_reset.stage2"]
 modes = ["func", "mbist"]
-reason = "rst_n is asserted at once and released through the core's reset synchronizer, and through a second one in the AHB domain that tells the slave that the core is in reset"
+reason = "rst_n is asserted at once and released through the core's reset synchronizer, and through a second one in the AHB domain whose output the slave reads only through a two-flop synchronizer of its own domain"
 
 [[crossing]]
 scheme = "reset"
@@ -138,13 +138,13 @@ reason = "the AHB side loads the request's fields no later than it raises the re
 scheme = "qualified"
 from = ["u_core_regs.read_data"]
 to = ["u_ahb_regs.hrdata"]
-reason = "the core loads the read data with the acknowledge and holds it until the request falls, and the AHB side takes it when the synchronized acknowledge rises"
+reason = "the core loads the read data, which has no reset, with the acknowledge and holds it until the next access, and the AHB side takes it when the synchronized acknowledge rises"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist_ctrl.fail", "u_mbist_ctrl.cycles"]
+from = ["u_mbist_ctrl.report_fail", "u_mbist_ctrl.report_cycles"]
 to = ["u_tap.shadow_fail", "u_tap.shadow_cycles"]
-reason = "the BIST controller holds its result once done is set, and the TAP loads its shadow when the synchronized done rises"
+reason = "the BIST controller loads its report copy, which has no reset, with done and holds it until the next test ends, and the TAP loads its shadow when the synchronized done rises"
 
 [[crossing]]
 scheme = "other"

@@ -164,9 +164,14 @@ regenerator's sine table, one sum a cycle. That leaves 24 cycles for the
 correlator drain, the phase-step sum and the registers between the steps.
 
 The engine has priority over the readout on the frame-store ports and never
-waits for the output. At full load the four engines clean a slot every 80
-cycles between them, while the output carries one slot of 128 words every
-128 cycles. The backlog is held in the readout bitmaps described below.
+waits for the output. With bursts of three replicas arriving steadily, an
+engine ends a job every 991 cycles: three replicas of at most 305 cycles,
+and about 75 cycles for the selection, the slot-state lookup and the 33-word
+job transfer, which shares the queue memory with the burst input. That is a
+slot every 330 cycles for one engine and about 83 cycles for four, so the
+320-cycle bound on a replica is met, while the output carries one slot of
+128 words every 128 cycles and stays the bottleneck. The backlog is held in
+the readout bitmaps described below.
 
 Memories
 --------

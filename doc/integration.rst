@@ -208,7 +208,9 @@ holds all three inactive during shift and capture.
        reset, and ``rgn_ready`` stays 0 for 256 cycles after it while the
        slot-state table is cleared. The writers discard samples until the
        next ``sof``. AHB accesses to core registers end with ERROR, also
-       those that start within about two ``hclk`` cycles after the release.
+       those whose address phase is sampled on the first four rising edges
+       of ``hclk`` after the release (five if the release falls within a
+       setup time of the first).
    * - ``hresetn``
      - AHB
      - ``hreadyout`` is 1 while the reset is asserted, so the slave never
@@ -238,7 +240,8 @@ A burst of any other length is dropped and counted.
 The decoder should return a frame's bursts after the frame's last sample has
 reached the block. An earlier burst is held in the queue until its frame is
 complete, and the eight queue entries are shared by all four carriers, so
-held bursts stop the input for the others. The bursts of frame N must also
+held bursts stop the input for the others until the frame completes or the
+carrier is disabled, which drops them. The bursts of frame N must also
 arrive, and leave time for their cancellation, before the last sample of frame
 N+1 on the same carrier, because at that swap frame N is abandoned and its
 remaining bursts are dropped. A replica is cancelled within 320 cycles of its

@@ -188,9 +188,13 @@ completes the frame. Samples after a completed frame are discarded until the
 next ``sof``. A ``sof`` in the middle of a frame restarts the frame at sample 0
 with the new number, and the partial frame is lost without a swap.
 ``smpN_ready`` is 1 except during core reset, memory BIST and the cycles in
-which the writer waits for its frame-store port (at most one cycle in four).
-When ``CTRL.enable`` of the carrier is 0, samples are accepted and discarded
-and no frame completes.
+which the writer waits for its frame-store port (at most one cycle in any four
+consecutive cycles). While ``CTRL.enable`` of the carrier is 0, samples, ``sof``
+included, are accepted and discarded, and no frame starts or completes. The
+first sample taken while the carrier is disabled abandons the frame that the
+writer is filling, without a swap, and the writer then waits for the next
+``sof``. A carrier disabled and enabled again between two of its samples
+keeps its frame.
 
 Frame store and ownership
 -------------------------
@@ -281,13 +285,17 @@ during core reset, during the clearing of the slot-state table, and during
 memory BIST. At a swap of a carrier, its queued bursts of the abandoned frame
 are dropped and counted in ``DROP_STALE``. So is a held burst whose frame was
 abandoned without a swap (a ``sof`` in mid-frame), at the next swap of its
-carrier.
+carrier. A held burst is matched to its frame by number alone, so a ``sof``
+that restarts a frame with the same number keeps it held for the restarted
+frame. Held bursts of a carrier are dropped and counted in ``DROP_STALE``
+when its ``CTRL.enable`` is cleared, and when its writer abandons its frame
+because the carrier is disabled.
 
 Dispatch
 --------
 
 Bursts of one carrier are dispatched to its partition in the order in which
-they arrived. A held burst goes ahead of bursts that arrived after its frame's
+they arrived. A held burst does not delay later bursts of the engine's frame. A held burst goes ahead of bursts that arrived after its frame's
 swap. The four carriers are served round robin, one burst at a time, over the
 job links of the partitions. A partition accepts a job when its engine is
 idle.
@@ -331,9 +339,10 @@ sample 4w+i in bits 16i+15:16i in the sample format. Every word carries
 has ``cln_last``.
 
 A partition starts the readout of a pending slot only when its frame is valid,
-no replica of the active job and no queued burst of the engine's frame names
-the slot, and no other readout of the partition is in progress. Of several
-pending slots the lowest number goes first. The slot's pending bit is cleared
+no replica of the active job and no queued burst of the engine's frame (the
+burst on the job link included) names the slot, and no other readout of the
+partition is in progress. Of the pending slots that may start, the lowest
+number goes first. The slot's pending bit is cleared
 when its readout starts.
 
 A readout is cut short when a replica of a job begins correlation on the slot
@@ -346,10 +355,12 @@ word on offer at the top port before its abort word. A slot
 cut by a replica is pending again. A readout whose 128th word has already been
 offered is not cut.
 
-Words of different carriers may interleave on the output. The merge offers a
+Words of different carriers may interleave on the output. The merge picks a
 word of each carrier that has one in turn (round robin, carrier 0 first after
 reset), so the words of one carrier's slot stay in order and one carrier's
-slots never interleave with each other. A receiver therefore keeps a word
+slots never interleave with each other. It picks one word ahead of the port,
+so after a stall the carrier whose word was on offer may send the next word
+too. A receiver therefore keeps a word
 count per carrier. ``cln_ready`` may be 0 for any length of time. The engines
 do not wait for it. Slots become pending faster than the port can carry them,
 so pending slots wait in the bitmaps, and a slot cleaned again before its
@@ -367,10 +378,14 @@ with an OKAY response.
 The ``ID`` register and unmapped addresses live in the ``hclk`` domain and
 answer with one wait state. Every other register lives in the core domain and is reached through a
 four-phase handshake with two-flop synchronizers, so an access takes about ten
-``hclk`` cycles with ``hreadyout`` 0. While the core is in reset, or if it
-enters reset during the access, the access ends with the two-cycle ERROR
-response, and a write may or may not have taken effect. A write whose request
-reached the core before a reset of ``hclk`` takes effect. After ``hresetn``
+``hclk`` cycles with ``hreadyout`` 0. While the core is in reset, the access
+ends with the two-cycle ERROR response. If the core enters reset during an
+access, the access ends with ERROR, unless the core had already served it and
+its acknowledge reached the slave first, in which case it ends with OKAY and a
+read returns the value before the reset. The core serves no access after its
+reset that was requested before it, so a write either took effect before the
+reset, which clears it, or not at all. A write whose request reached the core
+before a reset of ``hclk`` takes effect. After ``hresetn``
 the slave does not start a new request until the core has dropped the
 acknowledge of the old one. ``hreadyout`` is 1 while ``hresetn`` is asserted,
 as AHB-Lite requires, so a slave in reset never stalls the bus. The release of
@@ -379,11 +394,16 @@ the second rising edge of ``hclk`` after it (the third if the release falls
 within a setup time of an edge). An address phase sampled on those edges is
 not seen: the transfer completes with OKAY and no wait state, a read returns 0
 and a write has no effect. The first address phase that the slave takes is the
-one sampled on the third edge after the release. The core's reset reaches the
-slave through a synchronizer, so an access that starts within about two
-``hclk`` cycles after ``rst_n`` rises still ends with ERROR. ``CTRL.enable``
-is applied to bursts as they arrive. Bursts already queued when a carrier is
-disabled are still dispatched.
+one sampled on the third edge after the release, and a core-register access
+then waits up to two more cycles before its request is raised. The core's
+reset reaches the slave through the AHB domain's reset synchronizer and a
+two-flop synchronizer after it. Counting from the first rising edge of
+``hclk`` after ``rst_n`` rises (the second if the release falls within a setup
+time of the first), a core-register access whose address phase is sampled on
+edges 1 to 4 ends with ERROR, and one sampled on edge 5 or later is served.
+``CTRL.enable`` is applied to bursts as they arrive. Bursts already queued for
+the engine's frame when a carrier is disabled are still dispatched, and held
+bursts are dropped (section Regenerated bursts).
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +463,9 @@ disabled are still dispatched.
        3 ``JOB_DONE``, 4 ``JOB_DROP``, 5 ``SLOT_SENT``, 6 ``SLOT_ABORT``,
        7 ``READOUT_DROP``
 
-Counters saturate at 0xFFFF. A write of any value clears a counter.
+Bits that no field names read 0. A write to a read-only register is ignored
+with an OKAY response. Counters saturate at 0xFFFF. A write of any value
+clears a counter.
 ``SLOT_SENT`` counts readouts that ended with ``cln_last`` and abort 0,
 ``SLOT_ABORT`` those that ended with an abort word. Memory numbers are
 partition N macros 0 to 3 as 4N to 4N+3 (pair 0 even and odd, pair 1 even and
@@ -472,7 +494,8 @@ which selects IDCODE.
    * - ``MBIST_STATUS``
      - 0b0011
      - 35 bits, {cycles[15:0], fail[17:0], done}, done in bit 0 (shifted out
-       first). Captured from the core's status, which is stable while done is 1.
+       first). cycles and fail are those of the last completed test, taken
+       when done rises. A core reset clears done and leaves them.
    * - ``BYPASS``
      - 0b1111 and every other code
      - 1 bit, Capture-DR loads 0
@@ -482,10 +505,13 @@ Memory BIST
 
 A start request from the TAP crosses to the core by a four-phase handshake.
 On entry the core clears ``done`` and the fail bits, lowers ``smpN_ready`` and
-``rgn_ready``, stops dispatch, ends the job in each engine (counted in
+``rgn_ready``, discards the samples taken after the start was accepted, stops dispatch, ends the job in each engine (counted in
 ``JOB_DROP``) and every readout in progress with an abort word, waits for the
 pipelines to empty, and holds every memory's functional and BIST enables low
-for one cycle before the memories are switched to their BIST ports. All 18
+for one cycle before the memories are switched to their BIST ports. A
+partition discards every sample taken from the first clock edge at which its
+``bist_start`` is 1, so a frame whose last sample falls there completes no
+swap. All 18
 memories then run March C- at the same time:
 up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with all-zero
 and all-one words. A memory fails if any read differs. ``done`` rises when all
@@ -493,10 +519,11 @@ memories have finished, about 10,300 cycles after the start, and always within
 15,000.
 
 The exit, at the end of the test or when ``trst_n`` falls during it, passes
-through the same idle cycle, clears the queue, clears the slot-state table in
+through the same idle cycle, clears the queue without counting its bursts, clears the slot-state table in
 256 cycles with ``rgn_ready`` 0, clears every engine's frame valid bit and
 readout bitmap, and makes every writer wait for the next ``sof``. An aborted
-BIST leaves ``done`` at 0. A start request while the BIST runs is ignored.
+BIST leaves ``done`` and the fail bits at 0, and ``MBIST_CYCLES`` holds the
+cycles counted until the abort. A start request while the BIST runs is ignored.
 ``MBIST_CYCLES`` counts core cycles from the cycle after the start was
 accepted to the cycle in which ``done`` rises.
 
@@ -525,12 +552,18 @@ Contention and ordering
    * - slot-state update and lookup in one cycle
      - the update goes first, so a burst is checked against every burst
        dispatched before it
+   * - slot-state row clear at a frame start and the lookup of a burst in
+       dispatch
+     - a lookup already started finishes first, and every later lookup sees
+       the cleared row. A frame start whose number equals the engine's frame
+       modulo 4 therefore clears the engine frame's entries
    * - AHB write and a counter increment on one counter in one cycle
      - the clear wins; the increment is lost
    * - AHB access and memory BIST
      - independent; registers stay readable during BIST
    * - BIST start and core reset
-     - a start request pending across a core reset is served after it
+     - a start request pending across a core reset is served after it, once
+       the slot-state table is cleared
    * - cleaned words of several carriers
      - interleaved word by word, round robin
 
@@ -566,7 +599,8 @@ to ``u_partN``.
    * - ``job_valid``, ``job_ready``
      - in, out
      - 1
-     - job link handshake
+     - job link handshake. The active job starts in the cycle after the
+       partition takes the job's header.
    * - ``job_data``
      - in
      - 32
@@ -598,7 +632,8 @@ to ``u_partN``.
    * - ``ctl_queued_slots``
      - in
      - 16
-     - slots named by queued bursts of the engine's frame
+     - slots named by queued bursts of the engine's frame, the burst on the
+       job link included
    * - ``evt_sof``
      - out
      - 1

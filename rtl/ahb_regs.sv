@@ -17,6 +17,8 @@ module ahb_regs (
   output logic        request_write,
   output logic [3:0]  request_data,
   input  logic        acknowledge,
+  input  logic        core_alive,
+  output logic        reset_seen,
   input  logic [31:0] core_read_data
 );
 
@@ -39,13 +41,17 @@ module ahb_regs (
   logic        acknowledge_sync;
   logic        core_up;
   logic        settled;
+  logic        alive_sync;
   logic        read_id;
 
   // The core's reset reaches this domain as core_rst_n, which falls asynchronously with rst_n. It is read
-  // only through a two-flop synchronizer, so the slave decides on core_up alone, a register of this domain.
-  // The acknowledge synchronizer is reset with this domain. Both synchronizers start sampling when the
-  // domain leaves reset, and settled rises once they have sampled twice: until then a core access waits,
-  // so that an acknowledge still standing after an ahb reset is seen and waited for.
+  // only through a two-flop synchronizer, so the slave decides on core_up alone, a register of this domain,
+  // and core-register accesses end with ERROR while it is 0. A reset too short for core_up to show it
+  // before a request rises is caught by the core's own handshake: the core clears alive, serves nothing
+  // until reset_seen answers it, and the slave ends the access with ERROR when alive falls.
+  // The synchronizers are reset with this domain. They start sampling when the domain leaves reset, and
+  // settled rises once they have sampled twice: until then a core access waits, so that an acknowledge
+  // still standing after an ahb reset is seen and waited for.
   sync_2ff u_core_up_sync (
     .clk      (hclk),
     .rst_n    (hresetn),
@@ -59,6 +65,21 @@ module ahb_regs (
     .async_in (acknowledge),
     .sync_out (acknowledge_sync)
   );
+
+  sync_2ff u_alive_sync (
+    .clk      (hclk),
+    .rst_n    (hresetn),
+    .async_in (core_alive),
+    .sync_out (alive_sync)
+  );
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      reset_seen <= 1'b0;
+    end else if (settled) begin
+      reset_seen <= ~alive_sync;
+    end
+  end
 
   sync_2ff u_settled (
     .clk      (hclk),
@@ -134,14 +155,14 @@ module ahb_regs (
           if (settled && !core_up) begin
             hresp <= 1'b1;
             state <= Error;
-          end else if (settled && !acknowledge_sync) begin
+          end else if (settled && alive_sync && !acknowledge_sync) begin
             request <= 1'b1;
             state <= CoreWait;
           end
         end
 
         CoreWait: begin
-          if (!core_up) begin
+          if (!core_up || !alive_sync) begin
             request <= 1'b0;
             hresp <= 1'b1;
             state <= Error;

@@ -6,6 +6,8 @@ module core_regs (
   input  logic            request_write,
   input  logic [3:0]      request_data,
   output logic            acknowledge,
+  output logic            alive,
+  input  logic            reset_seen,
   output logic [31:0]     read_data,
   output logic [3:0]      enable,
   input  logic [3:0]      engine_valid,
@@ -36,7 +38,7 @@ module core_regs (
 
   logic            settled;
   logic            request_sync;
-  logic            armed;
+  logic            seen_sync;
   logic            access;
   logic [5:0]      index;
   logic            write;
@@ -63,15 +65,21 @@ module core_regs (
   logic [31:0]               selected;
 
   // request handshake
-  // A request is served only once the synchronized request has been seen low since the core reset (armed).
-  // settled rises when the synchronizer, which starts sampling as the core leaves reset, has sampled twice.
-  // A request that stood across a core reset, however short, is therefore never served after it; the AHB
-  // side ends that access with ERROR and drops the request, which arms the core for the next one.
+  // After a reset the core serves nothing until the AHB side has seen alive at 0 and answered with
+  // reset_seen, and the request is low. The AHB side drops any request as it sees the reset, so a request
+  // raised before it knew of the reset, however short the reset, is never served after it.
   sync_2ff u_request_sync (
     .clk      (clk),
     .rst_n    (rst_n),
     .async_in (request),
     .sync_out (request_sync)
+  );
+
+  sync_2ff u_seen_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (reset_seen),
+    .sync_out (seen_sync)
   );
 
   sync_2ff u_settled (
@@ -83,9 +91,9 @@ module core_regs (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      armed <= 1'b0;
-    end else if (settled && !request_sync) begin
-      armed <= 1'b1;
+      alive <= 1'b0;
+    end else if (settled && seen_sync && !request_sync) begin
+      alive <= 1'b1;
     end
   end
 
@@ -97,8 +105,8 @@ module core_regs (
       write <= 1'b0;
       data <= '0;
     end else begin
-      access <= request_sync & armed & ~acknowledge & ~access;
-      if (request_sync && armed && !acknowledge && !access) begin
+      access <= request_sync & alive & ~acknowledge & ~access;
+      if (request_sync && alive && !acknowledge && !access) begin
         index <= request_index;
         write <= request_write;
         data <= request_data;

@@ -70,6 +70,8 @@ module crdsa_sic (
   logic ahb_rst_n;
   logic tap_rst_n;
   logic ahb_core_rst_n;
+  logic core_alive;
+  logic ahb_reset_seen;
 
   logic [3:0]       sample_valid;
   logic [3:0][15:0] sample_data;
@@ -434,6 +436,8 @@ module crdsa_sic (
     .request_write  (ahb_request_write),
     .request_data   (ahb_request_data),
     .acknowledge    (ahb_acknowledge),
+    .core_alive     (core_alive),
+    .reset_seen     (ahb_reset_seen),
     .core_read_data (ahb_read_data)
   );
 
@@ -445,6 +449,8 @@ module crdsa_sic (
     .request_write     (ahb_request_write),
     .request_data      (ahb_request_data),
     .acknowledge       (ahb_acknowledge),
+    .alive             (core_alive),
+    .reset_seen        (ahb_reset_seen),
     .read_data         (ahb_read_data),
     .enable            (enable),
     .engine_valid      (engine_valid),

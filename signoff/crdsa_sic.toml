@@ -124,9 +124,9 @@ reason = "each partition releases the core reset through its own two-flop reset 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.request", "u_core_regs.acknowledge", "u_mbist_ctrl.done", "u_mbist_ctrl.halt",
-        "u_mbist_ctrl.start_acknowledge", "u_tap.start_request"]
-reason = "four-phase request and acknowledge handshakes and the BIST status levels, each through a two-flop synchronizer"
+from = ["u_ahb_regs.request", "u_core_regs.acknowledge", "u_core_regs.alive", "u_ahb_regs.reset_seen",
+        "u_mbist_ctrl.done", "u_mbist_ctrl.halt", "u_mbist_ctrl.start_acknowledge", "u_tap.start_request"]
+reason = "four-phase request and acknowledge handshakes, the core reset handshake and the BIST status levels, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -781,6 +781,14 @@ module crdsa_sic_tb;
   bit smp_low_reported [4] = '{0, 0, 0, 0};
   bit bist_after_reset = 0;
 
+  // a pulse that no clk edge sees still resets the core, so the release checks start at the fall
+  always @(negedge rst_n) begin
+    rgn_release_watch = !bist_after_reset;
+    rgn_low_after_reset = 0;
+    ready_check_from = cycle + 16;
+    release_edges = 0;
+  end
+
   initial forever begin
     @(posedge clk);
     if (!rst_n) begin
@@ -1763,6 +1771,188 @@ module crdsa_sic_tb;
       expect_counter(c, DROP_STALE, 1);
     end
     check_end_counters();
+
+    while (rgn_busy || source_busy[0] || source_busy[1] || source_busy[2] || source_busy[3]) wait_cycles(1);
+    id_through_core_reset();
+    release_window();
+    sweep_core_reset(1'b0);
+    sweep_core_reset(1'b1);
+    check_end_counters();
+  endtask
+
+  function automatic string access_kind(input bit write);
+    return write ? "write" : "read";
+  endfunction
+
+  // ID stays local through a core reset
+  task automatic expect_id(input bit align, input string when);
+    logic [31:0] data;
+    bit error;
+    int wait_states;
+    bit interrupted;
+    u_ahb.transfer(1'b0, REG_ID, 3'd2, '0, align, data, error, wait_states, interrupted);
+    if (error || wait_states != 1 || data !== ID_VALUE)
+      fail($sformatf("ID %s: error %0d, %0d wait states, data %08h", when, error, wait_states, data));
+  endtask
+
+  task automatic id_through_core_reset();
+    @(posedge hclk);
+    #3.1;
+    rst_n = 1'b0;
+    repeat (3) @(posedge hclk);
+    expect_id(1'b1, "during a core reset");
+    expect_error(1'b0, REG_CTRL, 3'd2, "CTRL read during a core reset");
+    @(posedge hclk);
+    #7.3;
+    rst_n = 1'b1;
+    expect_id(1'b0, "with its address phase on the first hclk edge after rst_n rose");
+    expect_id(1'b0, "on the fourth hclk edge after rst_n rose");
+    repeat (8) @(posedge hclk);
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h0000_000F, "CTRL after the core reset around ID reads");
+  endtask
+
+  // a core reset of pulse_ns released release_ns after an hclk edge, and one access sampled on the edge
+  // address_edge cycles after that edge
+  task automatic release_access(input bit write, input logic [31:0] address, input logic [31:0] value,
+                                input real pulse_ns, input real release_ns, input int address_edge,
+                                output logic [31:0] data, output bit error, output int wait_states);
+    bit interrupted;
+    @(posedge hclk);
+    fork
+      begin
+        #(120.0 + release_ns - pulse_ns);
+        rst_n = 1'b0;
+        #(pulse_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        #(120.0 + 20.0 * (address_edge - 1) + 2.0);
+        u_ahb.transfer(write, address, 3'd2, value, 1'b0, data, error, wait_states, interrupted);
+      end
+    join
+    if (interrupted) fail($sformatf("AHB access to 0x%02h after a core reset cut by hresetn", address));
+  endtask
+
+  // The core's reset reaches the slave through its own two-flop release and the slave's synchronizer, so
+  // address phases on the four edges after the release end with ERROR. This zero-delay simulation takes a
+  // release on the edge itself at that edge, which then counts as e1; silicon may take it an edge later.
+  task automatic release_window();
+    real pulses [2] = '{100.0, 2.0};
+    logic [31:0] data;
+    bit error;
+    int wait_states;
+    string what;
+
+    for (int p = 0; p < 2; p++)
+      for (int address_edge = 1; address_edge <= 6; address_edge++)
+        for (int write = 0; write < 2; write++) begin
+          what = $sformatf("CTRL %s on edge e%0d after a %0.1f ns core reset", access_kind(write),
+                           address_edge, pulses[p]);
+          release_access(write, REG_CTRL, 32'h0000_0006, pulses[p], 7.3, address_edge, data, error, wait_states);
+          check_release_access(write, address_edge, data, error, what);
+        end
+
+    for (int address_edge = 4; address_edge <= 5; address_edge++)
+      for (int write = 0; write < 2; write++) begin
+        what = $sformatf("CTRL %s on edge e%0d after a core reset released at an hclk edge",
+                         access_kind(write), address_edge);
+        release_access(write, REG_CTRL, 32'h0000_0006, 100.0, 20.0, address_edge, data, error, wait_states);
+        check_release_access(write, address_edge, data, error, what);
+      end
+  endtask
+
+  task automatic check_release_access(input bit write, input int address_edge, input logic [31:0] data,
+                                      input bit error, input string what);
+    if (address_edge <= 4 && !error) fail($sformatf("%s ended OKAY, expected ERROR", what));
+    if (address_edge >= 5 && error) fail($sformatf("%s ended ERROR, expected it served", what));
+    if (address_edge >= 5 && !write && data !== 32'h0000_000F)
+      fail($sformatf("%s returned %08h, expected the reset value 0000000F", what, data));
+    repeat (8) @(posedge hclk);
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, (address_edge >= 5 && write) ? 32'h0000_0006 : 32'h0000_000F,
+                    $sformatf("CTRL after a %s", what));
+  endtask
+
+  // clk and hclk meet at the same phase every 2,380 ns (250 and 119 periods), so an access that starts on
+  // this grid finds the core where the reference access found it. A grid point lies 25 ns before a rising
+  // hclk edge, the first of which is at 13.7 ns.
+  localparam real PHASE_GRID = 2380.0;
+  localparam real GRID_START = 13.7 - 25.0;
+
+  task automatic wait_phase_grid();
+    real now;
+    now = $realtime;
+    #(GRID_START + PHASE_GRID * $ceil((now - GRID_START) / PHASE_GRID + 0.0001) - now);
+  endtask
+
+  // a CTRL access whose address phase is sampled 25 ns after the grid point, with rst_n low from fall_ns
+  // after that edge for pulse_ns
+  task automatic grid_access(input bit write, input logic [31:0] value, input real fall_ns, input real pulse_ns,
+                             output logic [31:0] data, output bit error, output int wait_states);
+    bit interrupted;
+    wait_phase_grid();
+    fork
+      if (pulse_ns > 0.0) begin
+        #(25.0 + fall_ns);
+        rst_n = 1'b0;
+        #(pulse_ns);
+        rst_n = 1'b1;
+      end
+      u_ahb.transfer(write, REG_CTRL, 3'd2, value, 1'b1, data, error, wait_states, interrupted);
+    join
+    if (interrupted) fail("CTRL access of the core-reset sweep cut by hresetn");
+  endtask
+
+  // rst_n falls in every hclk cycle of a CTRL access, at four points of the cycle, held long and short
+  task automatic sweep_core_reset(input bit write);
+    real offsets [4] = '{0.5, 5.3, 10.7, 15.1};
+    real pulses [2] = '{200.0, 2.0};
+    logic [31:0] data;
+    logic [31:0] held;
+    bit error;
+    int reference;
+    int wait_states;
+    int last_edge;
+    int okay_count;
+    string what;
+
+    held = 32'h0000_0005;
+    write_register(REG_CTRL, held);
+    grid_access(write, 32'h0000_0006, 0.0, 0.0, data, error, reference);
+    if (error || (!write && data !== held))
+      fail($sformatf("reference CTRL %s: error %0d, data %08h", access_kind(write), error, data));
+    write_register(REG_CTRL, held);
+
+    // The slave takes the core's acknowledge through two flops and answers on the edge before the last, and
+    // it sees the core reset through two flops as well. An OKAY therefore needs rst_n to fall after the edge
+    // three cycles before the reference's last edge, which lies its wait states plus one after the address
+    // phase. Before that edge ERROR is due.
+    last_edge = reference + 1;
+    note($sformatf("reference CTRL %s: %0d wait states, OKAY allowed from edge %0d", access_kind(write),
+                   reference, last_edge - 3));
+    okay_count = 0;
+    for (int p = 0; p < 2; p++)
+      for (int k = -1; k <= last_edge + 2; k++)
+        for (int o = 0; o < 4; o++) begin
+          real fall;
+          fall = 20.0 * k + offsets[o];
+          what = $sformatf("CTRL %s with rst_n falling %0.1f ns after its address phase for %0.1f ns",
+                           access_kind(write), fall, pulses[p]);
+          grid_access(write, 32'h0000_0006, fall, pulses[p], data, error, wait_states);
+          if (trace) note($sformatf("%s: error %0d, %0d wait states, data %08h", what, error, wait_states, data));
+          if (!error) okay_count++;
+          if (!error && fall < 20.0 * (last_edge - 3)) fail($sformatf("%s ended OKAY, expected ERROR", what));
+          if (error && fall > 20.0 * last_edge) fail($sformatf("%s ended ERROR after the access had ended", what));
+          if (!error && !write && data !== held)
+            fail($sformatf("%s returned %08h, CTRL held %08h", what, data, held));
+
+          repeat (5) @(posedge hclk);
+          expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h0000_000F, $sformatf("CTRL after a %s", what));
+          held = held ^ 32'h0000_000F;
+          write_register(REG_CTRL, held);
+          expect_register(REG_CTRL, 32'hFFFF_FFFF, held, $sformatf("CTRL written after a %s", what));
+        end
+    note($sformatf("core-reset sweep of CTRL %ss: %0d of %0d ended OKAY", access_kind(write), okay_count,
+                   2 * 4 * (last_edge + 4)));
   endtask
 
   // two frames on every carrier, cancelled exactly, while something else is reset
@@ -2224,6 +2414,138 @@ module crdsa_sic_tb;
       expect_counter(c, JOB_DROP, 0);
     end
     check_end_counters();
+
+    abandoned_by_disable();
+    held_while_disabled();
+  endtask
+
+  // a core reset, CTRL at all carriers, and one completed frame on every carrier
+  task automatic fresh_frames();
+    int base [4];
+    while (rgn_busy || source_busy[0] || source_busy[1] || source_busy[2] || source_busy[3]) wait_cycles(1);
+    #2.3;
+    rst_n = 1'b0;
+    wait_cycles(20);
+    #1.7;
+    rst_n = 1'b1;
+    wait_core_ready();
+    write_register(REG_CTRL, 32'h0000_000F);
+    for (int c = 0; c < 4; c++) begin
+      base[c] = completed_total[c];
+      settle_before_swap[c] = 0;
+      hold_last[c] = 0;
+      fork
+        automatic int carrier = c;
+        begin
+          int r;
+          play_frame(carrier, 0, take_number(carrier), 0, 1, 1, r);
+        end
+      join_none
+    end
+    for (int c = 0; c < 4; c++) wait_completed(c, base[c] + 1);
+    while (source_busy[0] || source_busy[1] || source_busy[2] || source_busy[3]) wait_cycles(1);
+  endtask
+
+  // carrier 0 disabled for 1,000 samples in mid-frame, so its writer abandons the frame
+  task automatic abandoned_by_disable();
+    int number;
+    int position;
+    int slot_a;
+    int slot_b;
+
+    fresh_frames();
+    number = take_number(0);
+    source_position[0] = 0;
+    fork
+      begin
+        int r;
+        play_frame(0, 1, number, 0, 1, 0, r);
+      end
+    join_none
+    while (source_position[0] < 3000) wait_cycles(1);
+    write_register(REG_CTRL, 32'h0000_000E);
+    position = source_position[0];
+    while (source_position[0] < position + 1000) wait_cycles(1);
+    write_register(REG_CTRL, 32'h0000_000F);
+    while (source_busy[0]) wait_cycles(1);
+    expect_register(REG_STATUS, 32'h0003_FFFF, 32'h0000_000F, "STATUS after carrier 0 was disabled in mid-frame");
+
+    // its bursts are stale, not held
+    free_slots(0, 1, slot_a, slot_b);
+    send_crafted(header_word(0, number, 2, slot_a, slot_b, 0), BURST_WORDS, BURST_WORDS - 1, 8000);
+    wait_cycles(8);
+    expect_register(REG_STATUS, 32'h0003_C000, 32'h0, "STATUS queue entries after a burst of the abandoned frame");
+    for (int c = 0; c < 4; c++) begin
+      expect_counter(c, DROP_STALE, c == 0 ? 1 : 0);
+      expect_counter(c, DISPATCHED, 0);
+    end
+    check_end_counters();
+  endtask
+
+  // eight bursts held for carrier 2, which is then disabled with no sample to follow
+  task automatic held_while_disabled();
+    int record;
+    int burst;
+    int start;
+    int replicas;
+    bit taken;
+
+    fresh_frames();
+    source_position[2] = 0;
+    fork
+      begin
+        int r;
+        play_frame(2, 1, 7, 0, 1, 0, r);
+      end
+    join_none
+    while (source_position[2] < 3000) wait_cycles(1);
+    source_pause[2] = 1;
+    for (int i = 0; i < 8; i++) begin
+      send_crafted(header_word(2, 7, 2, i, i + 8, 0), BURST_WORDS, BURST_WORDS - 1, 8100 + i);
+      wait_cycles(4);
+      expect_register(REG_STATUS, 32'h0003_C0FF, {14'd0, 4'(i + 1), 6'd0, 8'h4F},
+                      $sformatf("STATUS with %0d bursts held for carrier 2", i + 1));
+    end
+    start = cycle;
+    while (cycle - start < 100 && !rgn_ready) wait_cycles(1);
+    if (rgn_ready) fail("rgn_ready rose with eight bursts held for carrier 2");
+
+    // the held bursts go with the enable, and the queue serves carrier 3 again
+    write_register(REG_CTRL, 32'h0000_000B);
+    expect_register(REG_STATUS, 32'h0003_C000, 32'h0, "STATUS queue entries once carrier 2 was disabled");
+    expect_counter(2, DROP_STALE, 8);
+    record = engine_record[3];
+    burst = frame_bursts[3][0][0];
+    replicas = int'(burst_words[burst * BURST_WORDS][7:6]);
+    taken = 0;
+    start = cycle;
+    fork
+      begin
+        send_record_burst(burst, record);
+        taken = 1;
+      end
+    join_none
+    while (!taken && cycle - start < 200) wait_cycles(1);
+
+    // the run ends here, because the queue stays full and every later burst would wait for it
+    if (!taken) begin
+      fail($sformatf("a burst for carrier 3 not taken within 200 cycles of disabling carrier 2 (rgn_ready %0d, word %0d)",
+                     rgn_ready, rgn_sent));
+      finish_run();
+    end
+    record_bursts_sent[record]++;
+    dispatch_expected[3]++;
+    start = cycle;
+    while (slots_sent[3] < replicas && cycle - start < 5000) wait_cycles(1);
+    if (slots_sent[3] < replicas) fail($sformatf("carrier 3 sent %0d of the %0d slots of its burst", slots_sent[3], replicas));
+    expect_register(REG_STATUS, 32'h0003_C000, 32'h0, "STATUS queue entries after carrier 3's burst");
+    expect_counter(2, DROP_STALE, 8);
+    expect_counter(3, DROP_STALE, 0);
+    expect_counter(3, DISPATCHED, 1);
+    expect_counter(3, JOB_DONE, 1);
+    check_end_counters();
+    stop_source(2);
+    source_pause[2] = 0;
   endtask
 
   // registers and tap
@@ -2646,7 +2968,7 @@ module crdsa_sic_tb;
       default: case_name = "light";
     endcase
     case (test_name)
-      "workload", "mbist", "registers": watchdog_cycles = 150000;
+      "workload", "mbist", "registers", "reset_core", "burst_rules": watchdog_cycles = 150000;
       "frame_reuse": watchdog_cycles = 250000;
       "test_clocks": watchdog_cycles = 20000;
       default: watchdog_cycles = 100000;

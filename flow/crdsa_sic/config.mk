@@ -43,6 +43,7 @@ outline = $(shell $(PYTHON_EXE) $(FLOW_SCRIPTS)/top_outline.py $(1) $(PARTITION_
 export DIE_AREA = $(call outline,die)
 export CORE_AREA = $(call outline,core)
 export NOTCH_AREA = $(call outline,notch)
+export TOP_STRIP_POCKET = 200
 export MACRO_PLACE_HALO = 15 15
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
@@ -77,8 +78,11 @@ export CTS_BUF_DISTANCE = 100
 # With the partitions' insertion delay in their views the tree builder balanced them against the registers
 # on its own (307 delay buffers and a clone of the core clock multiplexer in run T5), which
 # top_clock_tree.tcl does again. The builder ignores that delay, and the macros have a branch of their own.
+# The builder's obstruction handling moved buffers at branch points in the notch onto the die's north edge,
+# over a millimetre from any row, and legalization failed (DPL-0036 on 22 leaf buffers, run T15). Without it
+# they land within legalization range, and the registers by the notch pins are fed along the spine.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
-	-sink_clustering_size $(CTS_CLUSTER_SIZE) -no_insertion_delay
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -no_insertion_delay -no_obstruction_aware
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree.tcl
 export TOP_SDC = $(PROJECT_ROOT)/constraints/crdsa_sic.sdc

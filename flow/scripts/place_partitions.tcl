@@ -68,6 +68,15 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
 }
 puts "place_partitions.tcl: notch from ($notch_left, $notch_bottom) to ($notch_right, $notch_top) um blocked"
 
+# The strip under the notch reaches the rest of the top only through the channel above u_part1. Cells that
+# the placer spread along it pulled their nets through that channel and over the partitions, and global
+# routing overflowed (run T14). Only a pocket by the notch pins stays open for their buffers and registers.
+set strip_left [expr {$notch_left + $::env(TOP_STRIP_POCKET)}]
+set strip_bottom [expr {$core_bottom + $height}]
+odb::dbBlockage_create $block [expr {round($strip_left * $dbu)}] [expr {round($strip_bottom * $dbu)}] \
+    [expr {round($core_right * $dbu)}] [lindex $box 1]
+puts "place_partitions.tcl: strip from ($strip_left, $strip_bottom) to ($core_right, $notch_bottom) um blocked for cells"
+
 # Rows that reach the notch lose their part under it. The top row of the strip ends at the notch's edge, and
 # its upper rail there would straddle the edge, out of reach of the TopMetal1 straps that stop at it.
 lassign $box box_left box_bottom

@@ -384,7 +384,9 @@ access, the access ends with ERROR, unless the core had already served it and
 its acknowledge reached the slave first, in which case it ends with OKAY and a
 read returns the value before the reset. The core serves no access after its
 reset that was requested before it, so a write either took effect before the
-reset, which clears it, or not at all. A write whose request reached the core
+reset, which clears it, or not at all. After its reset the core waits until
+the slave has seen the reset, through a handshake of two synchronized levels,
+before it serves a request. A write whose request reached the core
 before a reset of ``hclk`` takes effect. After ``hresetn``
 the slave does not start a new request until the core has dropped the
 acknowledge of the old one. ``hreadyout`` is 1 while ``hresetn`` is asserted,
@@ -400,7 +402,8 @@ reset reaches the slave through the AHB domain's reset synchronizer and a
 two-flop synchronizer after it. Counting from the first rising edge of
 ``hclk`` after ``rst_n`` rises (the second if the release falls within a setup
 time of the first), a core-register access whose address phase is sampled on
-edges 1 to 4 ends with ERROR, and one sampled on edge 5 or later is served.
+edges 1 to 4 ends with ERROR, and one sampled on edge 5 or later is served,
+the first of them with a few more wait states while the handshake ends.
 ``CTRL.enable`` is applied to bursts as they arrive. Bursts already queued for
 the engine's frame when a carrier is disabled are still dispatched, and held
 bursts are dropped (section Regenerated bursts).

@@ -341,7 +341,14 @@ alone does at the ports is stated in the interface specification, section
 Clocks and resets.
 
 AHB and TAP reach the core domain by four-phase handshakes through two-flop
-synchronizers behind the ``sync_2ff`` wrapper. There is no other crossing,
+synchronizers behind the ``sync_2ff`` wrapper. The AHB slave reads the core's
+reset state only through such a synchronizer, never a reset as data, and after
+a core reset the core registers serve nothing until the slave has answered
+the reset on a second pair of synchronized levels. Data that crosses with a
+handshake (the read data, the BIST result for the TAP) is held in registers
+that a reset does not clear. ``make reset-data`` lists every register that
+reads a signal which a reset of another origin clears, and allows only the
+synchronizers' first stages. There is no other crossing,
 since the partitions and the top's datapath are all on ``clk``. Every
 crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core
 period (9.52 ns) with ``set_false_path -hold``.

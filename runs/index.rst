@@ -560,3 +560,77 @@ the stage did not produce the figure.
      - -
      - -
      - :doc:`c1_ci`
+   * - R15
+     - 31c0717
+     - sic_carrier
+     - partition built into an empty ``build/`` on this machine and signed
+       off: SIGNOFF PASS, 29 checks, every figure as R13
+     - +0.096 (sign-off)
+     - 0
+     - +0.079 (sign-off)
+     - 0
+     - 0 (extra rules included)
+     - 560,033
+     - :doc:`r15_t18_release`
+   * - T14
+     - 7c7131c
+     - crdsa_sic
+     - top after the reset repairs: logic spread along the strip under the
+       notch, global routing stopped with 12,000 gcells of overflow
+     - -
+     - -
+     - -
+     - 12,000
+     - -
+     - -
+     - :doc:`t14_t16_top_placement`
+   * - T15
+     - 7c7131c
+     - crdsa_sic
+     - strip blocked beyond a 200 um pocket: placed HPWL 2.33 m; clock tree
+       stage stopped, 22 leaf buffers not legalized (DPL-0036)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`t14_t16_top_placement`
+   * - T16
+     - 7c7131c
+     - crdsa_sic
+     - trial on T15's placement without the tree builder's obstruction
+       handling: tree balanced within 0.1 ns, global routing without overflow
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - :doc:`t14_t16_top_placement`
+   * - C7
+     - 6cd4b91
+     - both
+     - ``bash .ci/run`` on a clean clone, empty environment but PATH and the
+       kit and flow variables, beside the top's routing: passes in 1,067 s,
+       the reset-as-data check included
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`r15_t18_release`
+   * - T17
+     - 5ecef86, b2ce8b3
+     - crdsa_sic
+     - release 1.2's top from synthesis: routed without overflow or router
+       violation; first sign-off failed only ``levels`` (partition report
+       older than the top's RTL); every measurement passes
+     - +0.314 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - 0 (main deck; extra rules not run)
+     - 399,322
+     - :doc:`r15_t18_release`

@@ -574,7 +574,10 @@ flop behind a clock gate takes its own value when the gate's enable
 the loaded state gives. The macros' read data is simulated as unknown, so a
 flop whose next state depends on it is masked in that pattern. The ``tdo`` register, which captures on the
 falling edge, and the flop ahead of it, whose captured value the first unload
-pulse overwrites, are not observed. The lockup latches are transparent while
+pulse overwrites, are not observed. The ``tdo`` register also takes the flop
+ahead of it on the falling edge of the last load pulse, so every pattern loads
+both with the same value, and the grade refuses a pattern list that does not.
+The lockup latches are transparent while
 ``test_clk`` is low and pass their data input.
 
 A reset pattern loads every flop with 1, pulses ``rst_n``, ``hresetn`` and

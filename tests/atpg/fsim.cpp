@@ -125,6 +125,7 @@ struct Model {
   vector<int> pattern_sources;  // sources set by the pattern (scan inputs)
   int chains = 0;
   vector<vector<int>> chain_flops;
+  vector<int> follows;  // for a falling-edge flop at a chain's end, the flop ahead of it, else -1
 };
 
 static Value eval_type(const Type &type, const Value *inputs) {
@@ -278,6 +279,15 @@ static void prepare(Model &model) {
     }
     record.position = model.chain_flops[record.chain].size();
     model.chain_flops[record.chain].push_back(flop);
+  }
+  // The falling-edge flop at the end of a chain takes the flop ahead of it on the falling edge of the last
+  // shift pulse, so a load gives both the same value. The model marks it as observed in no frame.
+  model.follows.assign(model.flops.size(), -1);
+  for (size_t flop = 1; flop < model.flops.size(); flop++) {
+    const Flop &record = model.flops[flop];
+    if (!record.observe[0] && !record.observe[1] && !record.observe[2] &&
+        model.flops[flop - 1].chain == record.chain)
+      model.follows[flop] = (int)flop - 1;
   }
   for (size_t index = 0; index < model.observed.size(); index++)
     model.loads[model.observed[index].net].push_back({2, (int)index, 0});
@@ -657,12 +667,18 @@ static vector<Pattern> chain_test_states(const Model &model) {
   return patterns;
 }
 
+static void tie_followers(const Model &model, Pattern &pattern) {
+  for (size_t flop = 0; flop < model.flops.size(); flop++)
+    if (model.follows[flop] >= 0) pattern.load[flop] = pattern.load[model.follows[flop]];
+}
+
 static Pattern random_pattern(const Model &model, std::mt19937_64 &random, int frame) {
   Pattern pattern;
   pattern.frame = frame;
   pattern.load.resize(model.flops.size());
   pattern.inputs.assign(model.pattern_sources.size(), 0);
   for (size_t flop = 0; flop < model.flops.size(); flop++) pattern.load[flop] = random() & 1;
+  tie_followers(model, pattern);
   return pattern;
 }
 

@@ -119,7 +119,9 @@ case $mode in
 
     echo "converter on bad lists"
     awk '/^load 3 / && !done { $3 = substr($3, 2); done = 1 } { print }' "$folder/capture.txt" > "$folder/short.txt"
-    expect_failure "a load line one member short" "values for the 1188 members of chain 3" \
+    members=$(awk '$1 == "chain" && $2 == 3 { print $3 }' "$folder/capture.txt")
+    [ -n "$members" ] || fail "no length of chain 3 in $folder/capture.txt"
+    expect_failure "a load line one member short" "values for the $members members of chain 3" \
       python3 tests/atpg/write_pat.py "$folder/short.txt" --chains "$chains" --output "$folder/short"
     sed '$d' "$folder/capture.txt" > "$folder/unended.txt"
     expect_failure "a list without its end line" "no end line" \

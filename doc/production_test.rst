@@ -511,11 +511,11 @@ Pattern sets
      - ``tck`` 20 MHz, ``clk`` 105 MHz
      - 111.4 us
    * - stuck-at
-     - 878 patterns (a reset pattern and 877 capture patterns), each load
+     - 879 patterns (a reset pattern and 878 capture patterns), each load
        overlapped with the previous unload, then the last unload
-     - 1,046,886
+     - 1,051,597
      - ``test_clk`` 25 MHz
-     - 41.875 ms
+     - 42.064 ms
    * - all
      -
      - 1,059,884
@@ -697,15 +697,14 @@ pattern is a load, a cycle with ``scan_en`` at 0 and no pulse, the capture
 pulse, a cycle with ``scan_en`` back at 1, and the unload overlapped with
 the next load. In the reset pattern ``scan_en`` stays at 1, and
 ``rst_n``, ``hresetn`` and ``trst_n`` are low for one cycle without a pulse
-and high again in the next, in place of the capture. On a tester the set is one sequence of 1,046,886 vectors, 41.875 ms
-at 25 MHz.
+and high again in the next, in place of the capture. On a tester the set of
+run A3 is one sequence of 1,051,597 vectors, 42.064 ms at 25 MHz.
 
 For the replay the list is written as pattern files of the format above,
 each within the bench's limit of 65,536 vectors, and the files run side by
 side on the final netlists with cell models that have no clock-to-output
-delay. In run A1 the 17 files (1,065,910 vectors) compared 14,870,005 bits
-without a mismatch, in 64 s at six jobs and 333 s of CPU, after a build of
-the simulation of 113 s.
+delay. In run A3 the 17 files (1,070,685 vectors) compared 14,942,192 bits
+without a mismatch, in 81 s at six jobs and 421 s of CPU.
 
 Coverage
 ~~~~~~~~
@@ -715,8 +714,8 @@ and proved redundant ones. Fault coverage is the detected faults over all
 faults. The faults that the test-mode pin values or the macros' unknown
 data make untestable stay in the denominator.
 
-The figures are those of run A1, on the release netlists (netlists digest
-``f2fcb69e``), with the 878 patterns that it generated:
+The figures are those of run A3, on the netlists of release 1.2 (netlists
+digest ``591610ee``), with the 879 patterns that it generated:
 
 .. list-table::
    :header-rows: 1
@@ -727,20 +726,20 @@ The figures are those of run A1, on the release netlists (netlists digest
      - Test coverage
      - Fault coverage
    * - top ``crdsa_sic`` without partitions
-     - 144,314
-     - 136,033
-     - 94.91%
-     - 94.26%
+     - 147,234
+     - 138,719
+     - 95.00%
+     - 94.22%
    * - four partition instances
      - 991,944
-     - 968,576
+     - 968,597
      - 98.14%
-     - 97.64%
+     - 97.65%
    * - whole block
-     - 1,136,258
-     - 1,104,609
-     - 97.73%
-     - 97.21%
+     - 1,139,178
+     - 1,107,316
+     - 97.74%
+     - 97.20%
 
 The faults by class, as ``make atpg-grade`` writes them to
 ``build/atpg/grade/coverage.txt``:
@@ -753,65 +752,65 @@ The faults by class, as ``make atpg-grade`` writes them to
      - Partitions
      - Block
    * - detected by the capture patterns
-     - 103,457
-     - 794,654
-     - 898,111
+     - 105,267
+     - 794,647
+     - 899,914
    * - detected by the reset pattern
-     - 3,747
+     - 3,731
      - 21,552
-     - 25,299
+     - 25,283
    * - detected by the chain test, simulated
-     - 18,887
-     - 106,114
-     - 125,001
+     - 19,343
+     - 106,142
+     - 125,485
    * - detected by the chain test, clock path credited
-     - 9,942
+     - 10,378
      - 46,256
-     - 56,198
+     - 56,634
    * - excluded, tied
-     - 190
+     - 300
      - 2,388
-     - 2,578
+     - 2,688
    * - excluded, unused (outputs without load)
-     - 708
+     - 828
      - 1,440
-     - 2,148
+     - 2,268
    * - excluded, proved redundant
-     - 85
+     - 90
      - 1,192
-     - 1,277
+     - 1,282
    * - undetected, possibly detected on the shift path
-     - 121
-     - 4,010
-     - 4,131
+     - 129
+     - 3,982
+     - 4,111
    * - undetected, possibly detected in capture or reset
-     - 181
+     - 169
      - 0
-     - 181
+     - 169
    * - undetected, held by the scan-mode pin values
-     - 1,502
+     - 1,481
      - 32
-     - 1,534
+     - 1,513
    * - undetected, seen only at macro inputs
-     - 2,533
+     - 2,487
      - 6,016
-     - 8,549
+     - 8,503
    * - undetected, seen only at functional outputs
-     - 556
+     - 560
      - 0
-     - 556
+     - 560
    * - undetected, no observation point
-     - 16
+     - 20
      - 0
-     - 16
+     - 20
    * - undetected, blocked by macro data or pin values
-     - 1,902
+     - 2,029
      - 6,500
-     - 8,402
+     - 8,529
    * - undetected, aborted by the search
-     - 433
-     - 1,702
-     - 2,135
+     - 368
+     - 1,709
+     - 2,077
    * - undetected, clock pins off the shift path
      - 54
      - 88
@@ -863,10 +862,14 @@ every fault that reaches the shift path in a shift state as possibly
 detected, which lowered the test coverage from 97.74% to 97.73%, because
 106 faults that the free search had called redundant act on the shift path.
 
+On the netlists of release 1.2 (run A3) the 156 patterns replayed without a
+fault and all 240 faults of the same seed agree with the grader, in 115 s at
+six jobs.
+
 ``make atpg-replay-self-check`` runs the converter on a load line one member
 short and on a list without its end line, replays a list with one unload
 value inverted, and checks a sample that claims a tied pin and a wrong stuck
-value detected. Each must fail, and in run A1 each did.
+value detected. Each must fail, and in runs A1 and A3 each did.
 
 Not covered
 -----------
@@ -875,7 +878,7 @@ The stuck-at set, the chain test and the memory BIST leave these untested:
 
 - transition and path-delay faults. Every capture is one pulse of
   ``test_clk`` at 25 MHz, so no at-speed test is included.
-- the undetected classes in the table above, 25,646 faults in all, and the
+- the undetected classes in the table above, 25,624 faults in all, and the
   possibly detected faults get no credit.
 - the SRAM macros' own arrays and decoders beyond March C-. There is no
   retention or diagnosis mode, and a failing macro is reported by its fail

@@ -634,3 +634,28 @@ the stage did not produce the figure.
      - 0 (main deck; extra rules not run)
      - 399,322
      - :doc:`r15_t18_release`
+   * - R16
+     - 5ecef86
+     - sic_carrier
+     - the unchanged partition signed off again on the final RTL, which its
+       bench reads: SIGNOFF PASS, 29 checks, every figure as R13
+     - +0.096 (sign-off)
+     - 0
+     - +0.079 (sign-off)
+     - 0
+     - 0 (extra rules included)
+     - 560,033
+     - :doc:`r15_t18_release`
+   * - A3
+     - b8fc366
+     - both
+     - stuck-at set of T17's netlists: 879 patterns, 97.74% test coverage;
+       the first replay failed 2 bits (tdo and the flop ahead of it loaded
+       apart), after the fix 0 mismatches and the grader check 240 of 240
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`r15_t18_release`

@@ -659,3 +659,17 @@ the stage did not produce the figure.
      - -
      - -
      - :doc:`r15_t18_release`
+   * - T18
+     - 5ecef86, b2ce8b3
+     - crdsa_sic
+     - T17's sign-off repeated while R16 rewrote the partition's report:
+       levels passes, but lvs and drc ran without it (16,384 metal1_pin
+       off-grid markers inside u_part2 read flat); SIGNOFF FAIL, to be run
+       again alone
+     - +0.314 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - 16,384 (partition read flat)
+     - 399,322
+     - :doc:`r15_t18_release`

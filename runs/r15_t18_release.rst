@@ -104,8 +104,25 @@ every check but ``levels`` (and the open mutants)::
              setup_slack_ns=0.31394 hold_slack_ns=0.073451
 
 T18 repeated it on the same databases after R16 (from 00:38 UTC, 6 cores,
-beside the partition's R16 and the measurements). At the time of this record its checks had passed as in T17 (mutants open
-at 24 of 30) and ``ir``, ``drc`` and ``levels`` were still running.
+beside the partition's R16 and the measurements). It ended at 02:33 UTC::
+
+    ERROR lvs          11 of 12 items passed, 2727 s
+            error inside/sic_carrier: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+    OPEN  mutants      1 of 2 items passed, 5347 s
+    FAIL  drc          3 of 4 items passed, 6635 s
+            fail rule/metal1_pin_Offgrid: 16384 of '3.1 metal1_pin_Offgrid: ...' at (3361.33, 2479.58) in crdsa_sic ... and 16381 more
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL crdsa_sic (not signed off): 27 passed; failed: drc, lvs; open: mutants
+
+``levels`` passed on R16. ``lvs`` and ``drc`` started while R16 had emptied
+the partition's sign-off folder, so ``lvs`` found no evidence that the
+partition is clean, and ``drc`` read the partition's GDS flat inside the top
+and marked 16,384 off-grid ``metal1_pin`` shapes inside ``u_part2`` (the
+mirrored instance). T17, which read R15's report, had ``lvs`` 11 of 11 and
+``drc`` 3 of 3 with 0 markers, and the partition's own DRC has none. Running
+the two sign-offs side by side was a mistake of this run. Open: the top's
+sign-off again after R16, alone, and the cause of the off-grid markers in the
+mirrored partition read flat.
 
 Figures from T17's ``report.json``: setup +0.314 ns (func and mbist, slow,
 ``rgn_valid`` to ``u_replica_scheduler/u_receiver/memory_data[26]``), hold

@@ -20,11 +20,12 @@ measure_clock_ports = $(shell python3 -c 'import json, sys; \
 .PHONY: measure measure-hold_buffers measure-utilization measure-flat_timing measure-flat_timing-sic_carrier
 .PHONY: measure-flat_views-sic_carrier measure-flat_views-crdsa_sic
 .PHONY: measure-scan_power measure-scan_power_block measure-ir_flat measure-workload_activity measure-shift_activity
+.PHONY: measure-antenna
 
 # every measurement, each run to its end so that one miss does not hide the others
 measure:
 	status=0; \
-	for target in measure-utilization measure-flat_timing measure-scan_power measure-ir_flat; do \
+	for target in measure-utilization measure-flat_timing measure-scan_power measure-ir_flat measure-antenna; do \
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	for level in sic_carrier crdsa_sic; do \
@@ -139,3 +140,21 @@ measure-ir_flat: $(measure_load_saif)
 		$(measure_openroad) flow/scripts/ir_flat_export.tcl
 	MEASURE_THREADS=$(MEASURE_THREADS) python3 flow/scripts/ir_flat.py \
 		--partition $(measure_build)/ir/sic_carrier.txt --top $(measure_build)/ir/crdsa_sic.txt
+
+# The kit's antenna deck on the top's GDS, partitions included, read strictly: a diode or driver protects a gate
+# at a metal only when the metals made up to it join them, where the kit's deck counts one that only a higher
+# metal joins. Sign-off's antenna check has no gate areas for the partition's pins, so this stands in for the
+# nets across its edge. Ratios above the kit's 200 are listed, and one above 220 (the margin that the sign-off
+# command's notes on closing give this reading) fails the measurement.
+antenna_deck = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+measure-antenna:
+	mkdir -p $(measure_build)/antenna
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(antenna_deck)'|" $(antenna_deck)/antenna.drc > $(measure_build)/antenna/strict.drc
+	test $$(diff $(antenna_deck)/antenna.drc $(measure_build)/antenna/strict.drc | grep -c '^>') -eq 4 || \
+		{ echo "the kit's antenna deck changed, its stricter copy is not the one described"; exit 1; }
+	rm -f $(measure_build)/antenna/crdsa_sic.lyrdb
+	klayout -b -r $(CURDIR)/$(measure_build)/antenna/strict.drc -rd input=$(CURDIR)/$(measure_top)/6_final.gds \
+		-rd topcell=crdsa_sic -rd report=$(CURDIR)/$(measure_build)/antenna/crdsa_sic.lyrdb \
+		> $(measure_build)/antenna/crdsa_sic.log 2>&1
+	python3 flow/scripts/measure_antenna.py $(measure_build)/antenna/crdsa_sic.lyrdb $(measure_build)/antenna/crdsa_sic.log

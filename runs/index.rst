@@ -673,3 +673,17 @@ the stage did not produce the figure.
      - 16,384 (partition read flat)
      - 399,322
      - :doc:`r15_t18_release`
+   * - T19
+     - 5ecef86, b2ce8b3
+     - crdsa_sic
+     - T17's sign-off alone after R16: SIGNOFF OPEN, 29 checks pass, mutants
+       24 of 30 open; T18's off-grid markers traced to the kit's frame-store
+       macro read flat; stricter antenna reading of the GDS, 3 inputs up to
+       203.8 against 200, none above 220
+     - +0.314 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - 0 (main deck; extra rules not run)
+     - 399,322
+     - :doc:`t19_top_signoff`

@@ -687,3 +687,53 @@ the stage did not produce the figure.
      - 0 (main deck; extra rules not run)
      - 399,322
      - :doc:`t19_top_signoff`
+   * - R17
+     - 9cecf03
+     - sic_carrier
+     - release 1.2 by one ``make signoff`` from an empty ``build/``: the
+       partition byte for byte R15's, SIGNOFF PASS, 29 checks
+     - +0.096 (sign-off)
+     - 0
+     - +0.079 (sign-off)
+     - 0
+     - 0 (extra rules included)
+     - 560,033
+     - :doc:`r17_t20_release`
+   * - T20
+     - 9cecf03
+     - crdsa_sic
+     - the same run's top, byte for byte T17's (GDS but its dates):
+       SIGNOFF OPEN, 29 checks pass, mutants 24 of 30; every measurement
+       passes; the run ended with status 0 after 4 hours 14 minutes
+     - +0.314 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - 0 (main deck; extra rules not run)
+     - 399,322
+     - :doc:`r17_t20_release`
+   * - A4
+     - 9cecf03
+     - both
+     - the same run's stuck-at set: A3's 879 patterns and 97.74% test
+       coverage, replay 0 mismatches, grader check 240 of 240
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`r17_t20_release`
+   * - C8
+     - 55ab3f7
+     - both
+     - ``bash .ci/run`` on a clean clone with its Debian-install fallback for
+       pytest, empty HOME and a PATH without the user's Python, so the
+       system's Python 3.13 ran the tests: passes in 968 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`r17_t20_release`

@@ -1,7 +1,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_CORES ?= 8
 
-flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+# the flow's makefile rebuilds by file dates; stage_dates.py first dates a level's build files after its inputs
+# when their content is the one that the level was last built from, so a fresh checkout rebuilds nothing
+flow_make = $(PYTHON) $(CURDIR)/flow/scripts/stage_dates.py $(1) && \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$(FLOW_CORES)
 
 .PHONY: synth-sic_carrier floorplan-sic_carrier place-sic_carrier check-sic_carrier abstract-sic_carrier cells-sic_carrier ci-place

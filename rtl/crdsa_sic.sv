@@ -194,7 +194,8 @@ module crdsa_sic (
 
   // A partition's writer abandons the frame that it fills at the first sample that it takes while its
   // carrier is disabled, an edge after the sample is handed over, and reports its frame events an edge after
-  // that. writer_abandon follows it at the same depth, so the top's frame state sees the events in order.
+  // that. writer_abandon marks every sample taken while the carrier is disabled at the same depth, so the top's
+  // frame state sees the events in order and takes the first one during a frame as the abandon.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       discard_taken <= '0;

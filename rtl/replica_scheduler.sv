@@ -54,6 +54,7 @@ module replica_scheduler (
   logic [3:0]      sof;
   logic [3:0]      swap;
   logic [3:0]      abandon;
+  logic [3:0]      abandon_event;
   logic [3:0][3:0] frame;
   logic [3:0][3:0] engine_frame;
   logic [3:0][3:0] filling_frame;
@@ -148,10 +149,13 @@ module replica_scheduler (
     end
   end
 
-  assign carrier_event = (sof | swap | abandon) != '0;
+  // writer_abandon is 1 for every sample that a carrier takes while it is disabled, at the depth of the
+  // partition's frame events; the writer abandons the frame that it fills at the first of them, so only one taken
+  // while the carrier's writer is filling is a frame event, once for each abandoned frame
+  assign abandon_event = abandon & writer_filling;
+  assign carrier_event = (sof | swap | abandon_event) != '0;
 
-  // frame state per carrier; a writer abandons its frame at the first sample that it takes while its carrier
-  // is disabled, and writer_abandon reports that at the depth of the partition's frame events
+  // frame state per carrier
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_valid <= '0;
@@ -163,7 +167,7 @@ module replica_scheduler (
       writer_filling <= '0;
     end else begin
       for (int n = 0; n < 4; n++) begin
-        if (abandon[n]) begin
+        if (abandon_event[n]) begin
           writer_filling[n] <= 1'b0;
         end
         if (swap[n]) begin
@@ -451,7 +455,7 @@ module replica_scheduler (
       swap_drop[e] = swap[header[e][1:0]]
                    & ((state[e] == Ready) | (state[e] == Held))
                    & (header[e][5:2] != frame[header[e][1:0]]);
-      held_drop[e] = (state[e] == Held) & (~enable[header[e][1:0]] | abandon[header[e][1:0]]);
+      held_drop[e] = (state[e] == Held) & (~enable[header[e][1:0]] | abandon_event[header[e][1:0]]);
       frame_drop[e] = swap_drop[e] | held_drop[e];
     end
     for (int n = 0; n < 4; n++) begin

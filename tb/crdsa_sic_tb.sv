@@ -2548,6 +2548,93 @@ module crdsa_sic_tb;
     source_pause[2] = 0;
   endtask
 
+  // A disabled carrier's samples arrive in every cycle, as the interface allows, while a burst for an enabled
+  // carrier's engine frame and one for the disabled carrier's arrive back to back. The first is dispatched at
+  // once: its job is done within the cancellation time of its replicas, the slot-state check and the job's
+  // transfer. The second is dropped as it ends, counted in DROP_STALE, and stays dropped when the carrier is
+  // enabled again while its samples still arrive.
+  localparam int DISPATCH_ALLOWANCE = 2 * BURST_WORDS + 32;
+  localparam int STALE_ALLOWANCE = 16;
+
+  task automatic test_disabled_samples();
+    int record;
+    int burst;
+    int replicas;
+    int slot_a;
+    int slot_b;
+    int ended;
+    int bound;
+    int position;
+    int stale_at;
+    logic [31:0] data;
+
+    fresh_frames();
+    write_register(REG_CTRL, 32'h0000_0007);
+    source_position[3] = 0;
+    fork
+      begin
+        int r;
+        play_frame(3, 1, take_number(3), 0, 1, 0, r);
+      end
+    join_none
+    while (source_position[3] < 200) wait_cycles(1);
+    position = source_position[3];
+    wait_cycles(20);
+    if (source_position[3] - position != 20)
+      fail($sformatf("carrier 3, disabled, took %0d samples in 20 cycles, not one a cycle", source_position[3] - position));
+
+    // a burst for carrier 0's engine frame, then one for carrier 3's, back to back
+    record = engine_record[0];
+    burst = frame_bursts[0][record_index[record]][0];
+    replicas = int'(burst_words[burst * BURST_WORDS][7:6]);
+    send_record_burst(burst, record);
+    ended = cycle;
+    record_bursts_sent[record]++;
+    dispatch_expected[0]++;
+    free_slots(3, record_index[engine_record[3]], slot_a, slot_b);
+    send_crafted(header_word(3, record_number[engine_record[3]], 2, slot_a, slot_b, 0), BURST_WORDS, BURST_WORDS - 1,
+                 8200);
+    stale_at = cycle;
+    if (!source_busy[3]) fail("carrier 3's samples ended before its burst did, so the run does not test them");
+
+    // the disabled carrier's burst is counted as it ends
+    wait_cycles(STALE_ALLOWANCE);
+    read_register(counter_address(3, DROP_STALE), data);
+    if (data[15:0] != 16'd1)
+      fail($sformatf("DROP_STALE[3] reads %0d %0d cycles after its burst ended while carrier 3's samples arrived, not 1",
+                     data[15:0], cycle - stale_at));
+
+    // the enabled carrier's job is done within its bound
+    bound = replicas * CANCEL_LIMIT + DISPATCH_ALLOWANCE;
+    data = '0;
+    while (data[15:0] == 16'd0 && cycle - ended <= bound) read_register(counter_address(0, JOB_DONE), data);
+    if (data[15:0] == 16'd0) begin
+      fail($sformatf("JOB_DONE[0] still 0 %0d cycles after its burst of %0d replicas ended, with carrier 3's samples arriving",
+                     cycle - ended, replicas));
+    end else begin
+      $display("FIGURE job_done_cycles %0d", cycle - ended);
+    end
+    if (!source_busy[3]) fail("carrier 3's samples ended before carrier 0's job was done");
+
+    // carrier 3 enabled again while its samples still arrive: its dropped burst stays dropped
+    write_register(REG_CTRL, 32'h0000_000F);
+    wait_cycles(200);
+    if (!source_busy[3]) fail("carrier 3's samples ended before it was enabled again");
+    stop_source(3);
+    ended = cycle;
+    while (slots_sent[0] < replicas && cycle - ended < 5000) wait_cycles(1);
+    if (slots_sent[0] < replicas) fail($sformatf("carrier 0 sent %0d of the %0d slots of its burst", slots_sent[0], replicas));
+    wait_cycles(2000);
+    expect_register(REG_STATUS, 32'h0003_C000, 32'h0, "STATUS queue entries after carrier 3 was enabled again");
+    expect_counter(0, DISPATCHED, 1);
+    expect_counter(0, JOB_DONE, 1);
+    expect_counter(3, DROP_STALE, 1);
+    expect_counter(3, DISPATCHED, 0);
+    expect_counter(3, JOB_DONE, 0);
+    if (slots_sent[3] != 0) fail($sformatf("carrier 3 sent %0d slots", slots_sent[3]));
+    check_end_counters();
+  endtask
+
   // registers and tap
   task automatic test_registers();
     logic [31:0] data;
@@ -2964,7 +3051,7 @@ module crdsa_sic_tb;
     end
     case (test_name)
       "workload", "frame_reuse": case_name = "workload";
-      "burst_rules": case_name = "rules";
+      "burst_rules", "disabled_samples": case_name = "rules";
       default: case_name = "light";
     endcase
     case (test_name)
@@ -3001,6 +3088,7 @@ module crdsa_sic_tb;
       "swap_rmw": test_swap_rmw();
       "swap_backpressure": test_swap_backpressure();
       "burst_rules": test_burst_rules();
+      "disabled_samples": test_disabled_samples();
       "registers": test_registers();
       "frame_reuse": test_frame_reuse();
       "test_clocks": test_test_clocks();

@@ -97,7 +97,6 @@
    "+test=swap_rmw",
    "+test=swap_backpressure",
    "+test=burst_rules",
-   "+test=disabled_samples",
    "+test=registers",
    "+test=frame_reuse",
    "+test=test_clocks"

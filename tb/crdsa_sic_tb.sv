@@ -2417,6 +2417,7 @@ module crdsa_sic_tb;
 
     abandoned_by_disable();
     held_while_disabled();
+    disabled_samples();
   endtask
 
   // a core reset, CTRL at all carriers, and one completed frame on every carrier
@@ -2556,7 +2557,7 @@ module crdsa_sic_tb;
   localparam int DISPATCH_ALLOWANCE = 2 * BURST_WORDS + 32;
   localparam int STALE_ALLOWANCE = 16;
 
-  task automatic test_disabled_samples();
+  task automatic disabled_samples();
     int record;
     int burst;
     int replicas;
@@ -3051,7 +3052,7 @@ module crdsa_sic_tb;
     end
     case (test_name)
       "workload", "frame_reuse": case_name = "workload";
-      "burst_rules", "disabled_samples": case_name = "rules";
+      "burst_rules": case_name = "rules";
       default: case_name = "light";
     endcase
     case (test_name)
@@ -3088,7 +3089,6 @@ module crdsa_sic_tb;
       "swap_rmw": test_swap_rmw();
       "swap_backpressure": test_swap_backpressure();
       "burst_rules": test_burst_rules();
-      "disabled_samples": test_disabled_samples();
       "registers": test_registers();
       "frame_reuse": test_frame_reuse();
       "test_clocks": test_test_clocks();

@@ -737,3 +737,18 @@ the stage did not produce the figure.
      - -
      - -
      - :doc:`r17_t20_release`
+   * - T21
+     - d930f6f and its bench change
+     - crdsa_sic
+     - the top laid out again for the abandon repair on R16's partition:
+       sign-off FAIL on levels (the partition's report predates the RTL
+       change), mutants 23 of 30 open, every other check passes; flat
+       timing +0.232/+0.079; stricter antenna reading fails, 4 shapes above
+       220 (worst 230.1)
+     - +0.428 (sign-off)
+     - 0
+     - +0.089 (sign-off)
+     - 0
+     - 0 (main deck; extra rules not run)
+     - 411,610
+     - :doc:`t21_top_abandon_repair`

@@ -1,22 +1,23 @@
 name,figure,value
 crdsa_sic,bench_cancel_cycles,305
 crdsa_sic,bench_cycles,44273
+crdsa_sic,bench_job_done_cycles,1013
 crdsa_sic,bench_load_end_ns,413803
 crdsa_sic,bench_load_start_ns,80574.8
 crdsa_sic,bench_mbist_cycles,10253
-crdsa_sic,cell_area_um2,399322
+crdsa_sic,cell_area_um2,411609
 crdsa_sic,core_area_um2,1.42353e+07
 crdsa_sic,die_area_um2,1.43008e+07
 crdsa_sic,excepted_endpoints,11582
 crdsa_sic,exceptions,14
-crdsa_sic,hold_slack_ns,0.073451
+crdsa_sic,hold_slack_ns,0.089142
 crdsa_sic,max_delays_ns,9.52
 crdsa_sic,period_ns,9.52
-crdsa_sic,power_mw,151.846
-crdsa_sic,setup_slack_ns,0.313939
-crdsa_sic,synth_cells,18266
+crdsa_sic,power_mw,152.22
+crdsa_sic,setup_slack_ns,0.427626
+crdsa_sic,synth_cells,18228
 crdsa_sic,timed_endpoints,36407
-crdsa_sic,wire_length_um,2.4627e+06
+crdsa_sic,wire_length_um,2.52654e+06
 sic_carrier,bench_cancel_cycles,305
 sic_carrier,bench_cycles,44273
 sic_carrier,bench_load_end_ns,413803

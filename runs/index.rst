@@ -752,3 +752,15 @@ the stage did not produce the figure.
      - 0 (main deck; extra rules not run)
      - 411,610
      - :doc:`t21_top_abandon_repair`
+   * - R18
+     - 558a827
+     - sic_carrier
+     - R16's partition signed off again on the current RTL, alone: SIGNOFF
+       PASS, 29 checks
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`t21_top_abandon_repair`

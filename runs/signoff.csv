@@ -20,6 +20,7 @@ crdsa_sic,timed_endpoints,36407
 crdsa_sic,wire_length_um,2.52654e+06
 sic_carrier,bench_cancel_cycles,305
 sic_carrier,bench_cycles,44273
+sic_carrier,bench_job_done_cycles,1013
 sic_carrier,bench_load_end_ns,413803
 sic_carrier,bench_load_start_ns,80574.8
 sic_carrier,bench_mbist_cycles,10253

@@ -68,11 +68,19 @@ and R16's partition:
    :width: 600
    :alt: routed top of run T21
 
+The partition's sign-off again (R18)
+------------------------------------
+
+``signoff run signoff/sic_carrier.toml --record --out
+build/signoff/sic_carrier -j 14`` on R16's unchanged partition and the
+current RTL, 14:21 to 15:07 UTC, alone: ``SIGNOFF PASS sic_carrier: 29
+passed``, as R16. The top's sign-off on T21's layout started after it, at
+15:07 UTC.
+
 Open
 ----
 
-- ``levels``: the partition's sign-off again (no change to the partition),
-  then the top's sign-off again.
+- ``levels``: the top's sign-off again after R18.
 - Mutants at the top, 23 of 30 (``signoff/pending``).
 - Antennas in the stricter reading: two top-level inputs above 220.
 - The top's DRC leaves out the kit's extra rules and density, as before.

@@ -737,12 +737,12 @@ the stage did not produce the figure.
      - -
      - -
      - :doc:`r17_t20_release`
-   * - T21
+   * - T21, T22
      - d930f6f and its bench change
      - crdsa_sic
      - the top laid out again for the abandon repair on R16's partition:
        sign-off FAIL on levels (the partition's report predates the RTL
-       change), mutants 23 of 30 open, every other check passes; flat
+       change); after R18, T22 reads SIGNOFF OPEN, 29 pass, mutants 23 of 30; flat
        timing +0.232/+0.079; stricter antenna reading fails, 4 shapes above
        220 (worst 230.1)
      - +0.428 (sign-off)

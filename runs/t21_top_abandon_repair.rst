@@ -74,13 +74,19 @@ The partition's sign-off again (R18)
 ``signoff run signoff/sic_carrier.toml --record --out
 build/signoff/sic_carrier -j 14`` on R16's unchanged partition and the
 current RTL, 14:21 to 15:07 UTC, alone: ``SIGNOFF PASS sic_carrier: 29
-passed``, as R16. The top's sign-off on T21's layout started after it, at
-15:07 UTC.
+passed``, as R16. The top's sign-off on T21's layout ran after it (T22, ``signoff run
+signoff/crdsa_sic.toml --record --out build/signoff/crdsa_sic -j 14``,
+15:07 to 15:46 UTC, alone)::
+
+    OPEN  mutants      1 of 2 items passed, 1953 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent, 1 set aside)
+    SIGNOFF OPEN crdsa_sic (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+
+``levels`` passes now, and every other figure is that of T21's sign-off.
 
 Open
 ----
 
-- ``levels``: the top's sign-off again after R18.
 - Mutants at the top, 23 of 30 (``signoff/pending``).
 - Antennas in the stricter reading: two top-level inputs above 220.
 - The top's DRC leaves out the kit's extra rules and density, as before.

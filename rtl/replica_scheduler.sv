@@ -58,7 +58,6 @@ module replica_scheduler (
   logic [3:0][3:0] frame;
   logic [3:0][3:0] engine_frame;
   logic [3:0][3:0] filling_frame;
-  logic            carrier_event;
 
   logic [Entries-1:0] free;
   logic [3:0]         free_count;
@@ -91,7 +90,8 @@ module replica_scheduler (
   logic [31:0] queue_read_data;
 
   logic        table_busy;
-  logic        check_ready;
+  logic [3:0]  lookup_ready;
+  logic [3:0][1:0] lookup_row;
   logic        lookup_done;
   logic        lookup_repeat;
   logic        lookup_cancel;
@@ -105,6 +105,10 @@ module replica_scheduler (
   logic        check_any;
   logic [2:0]  check_pick;
   logic        check_decide;
+  logic        check_filling;
+  logic [3:0]  check_filling_frame;
+  logic        check_engine_valid;
+  logic [3:0]  check_engine_frame;
   logic        check_stale;
   logic        check_held;
   logic        check_queue;
@@ -117,6 +121,7 @@ module replica_scheduler (
   logic [3:0]        select_has;
   logic [3:0][2:0]   select_entry;
   logic              select_cooldown;
+  logic [3:0]        swap_cooldown;
   logic [1:0]        last_carrier;
   logic              select_allowed;
   logic              select_fire;
@@ -153,7 +158,6 @@ module replica_scheduler (
   // partition's frame events; the writer abandons the frame that it fills at the first of them, so only one taken
   // while the carrier's writer is filling is a frame event, once for each abandoned frame
   assign abandon_event = abandon & writer_filling;
-  assign carrier_event = (sof | swap | abandon_event) != '0;
 
   // frame state per carrier
   always_ff @(posedge clk or negedge rst_n) begin
@@ -285,12 +289,19 @@ module replica_scheduler (
 
   assign check_carrier = check_header[1:0];
   assign check_frame = check_header[5:2];
-  assign check_held = writer_filling[check_carrier] & (filling_frame[check_carrier] == check_frame);
-  assign check_queue = engine_valid[check_carrier] & (engine_frame[check_carrier] == check_frame);
-  assign check_stale = ~enable[check_carrier] | (~check_held & ~check_queue);
 
-  // a frame event in the same cycle is let through first, so the burst sees the carrier's new frames
-  assign check_decide = check_busy & ~carrier_event;
+  // the burst is classified against its carrier's frames as a frame event in the same cycle leaves them,
+  // because the entry is not yet ready or held when that event drops or releases the others
+  assign check_filling = sof[check_carrier]
+                       | (writer_filling[check_carrier] & ~swap[check_carrier] & ~abandon_event[check_carrier]);
+  assign check_filling_frame = sof[check_carrier] ? frame[check_carrier] : filling_frame[check_carrier];
+  assign check_engine_valid = engine_valid[check_carrier] | swap[check_carrier];
+  assign check_engine_frame = swap[check_carrier] ? frame[check_carrier] : engine_frame[check_carrier];
+
+  assign check_held = check_filling & (check_filling_frame == check_frame);
+  assign check_queue = check_engine_valid & (check_engine_frame == check_frame);
+  assign check_stale = ~enable[check_carrier] | (~check_held & ~check_queue);
+  assign check_decide = check_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -347,21 +358,28 @@ module replica_scheduler (
     end
   end
 
-  // stage two: round robin over carriers with a ready burst and an idle partition
-  // stage one is a cycle old, so selection pauses for a cycle after any entry leaves the ready state
+  // stage two: round robin over carriers with a ready burst, an idle partition and a free table row
+  // stage one is a cycle old, so selection pauses for a cycle after any entry leaves the ready state; only a
+  // swap takes ready entries of its own carrier away, so it holds back that carrier alone, in its cycle and the next
   assign select_allowed = ~halt
                         & ~table_clearing
                         & ~select_cooldown
-                        & ~carrier_event
                         & ~looking
-                        & ~dispatch_busy
-                        & check_ready;
+                        & ~dispatch_busy;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      lookup_row[n] = header[select_entry[n]][3:2];
+    end
+  end
 
   always_comb begin
     select_fire = 1'b0;
     select_carrier = last_carrier;
     for (int step = 1; step <= 4; step++) begin
-      if (!select_fire && select_has[2'(last_carrier + step)] && job_ready[2'(last_carrier + step)]) begin
+      if (!select_fire && select_has[2'(last_carrier + step)] && job_ready[2'(last_carrier + step)]
+          && lookup_ready[2'(last_carrier + step)] && !swap[2'(last_carrier + step)]
+          && !swap_cooldown[2'(last_carrier + step)]) begin
         select_fire = select_allowed;
         select_carrier = 2'(last_carrier + step);
       end
@@ -382,9 +400,11 @@ module replica_scheduler (
       look_entry <= '0;
       look_carrier <= '0;
       select_cooldown <= 1'b0;
+      swap_cooldown <= '0;
       last_carrier <= 2'd3;
     end else begin
-      select_cooldown <= look_end | lookup_cancel | carrier_event;
+      select_cooldown <= look_end | lookup_cancel;
+      swap_cooldown <= swap;
       if (halt || clear_start || lookup_cancel || look_end) begin
         looking <= 1'b0;
       end else if (select_fire) begin
@@ -428,7 +448,8 @@ module replica_scheduler (
     .clear_start     (clear_start),
     .clearing        (table_clearing),
     .busy            (table_busy),
-    .check_ready     (check_ready),
+    .lookup_row      (lookup_row),
+    .lookup_ready    (lookup_ready),
     .row_clear       (sof),
     .row_clear_row   ({frame[3][1:0], frame[2][1:0], frame[1][1:0], frame[0][1:0]}),
     .check_start     (select_fire),

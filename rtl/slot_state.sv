@@ -5,7 +5,8 @@ module slot_state (
   input  logic            clear_start,
   output logic            clearing,
   output logic            busy,
-  output logic            check_ready,
+  input  logic [3:0][1:0] lookup_row,
+  output logic [3:0]      lookup_ready,
   input  logic [3:0]      row_clear,
   input  logic [3:0][1:0] row_clear_row,
   input  logic            check_start,
@@ -67,10 +68,18 @@ module slot_state (
   logic [31:0]     memory_data;
 
   // port order: full clear, a check already started, row clear
-  // a new check starts only when no row clear is waiting
+  // a check waits only for a row clear of its own carrier and row, one now due included
   assign grant_row = ~clearing & row_active & (state == Idle);
-  assign check_ready = ~clearing & ~row_active & (row_pending == '0) & (state == Idle);
   assign busy = clearing | row_active | (row_pending != '0) | (state != Idle);
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      lookup_ready[n] = ~clearing
+                      & (state == Idle)
+                      & ~(row_pending[n] & (row_number[n] == lookup_row[n]))
+                      & ~(row_clear[n] & (row_clear_row[n] == lookup_row[n]));
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
@@ -140,12 +149,12 @@ module slot_state (
     end
   end
 
-  // row clear when a writer starts a frame
+  // row clear when a writer starts a frame, carriers in turn
   always_comb begin
-    row_next = 2'd0;
-    for (int n = 3; n >= 0; n--) begin
-      if (row_pending[n]) begin
-        row_next = 2'(n);
+    row_next = row_carrier;
+    for (int step = 4; step >= 1; step--) begin
+      if (row_pending[2'(row_carrier + step)]) begin
+        row_next = 2'(row_carrier + step);
       end
     end
   end
@@ -178,8 +187,11 @@ module slot_state (
         row_carrier <= row_next;
       end
 
-      // a frame start of the carrier being cleared restarts its row, which has just changed
-      if (row_active && row_clear[row_carrier]) begin
+      // a frame start of the carrier being cleared with another row leaves that row pending behind the other
+      // carriers' rows, so that frame starts in quick succession cannot hold their clears back; with the same row
+      // the clear goes on, since no check writes a row while its clear is pending
+      if (row_active && row_clear[row_carrier] && row_clear_row[row_carrier] != row_number[row_carrier]) begin
+        row_active <= 1'b0;
         row_index <= '0;
       end
     end

@@ -1,44 +1,8 @@
-# The partition's abstract carries no antenna values, so a long top wire into a partition input, or from a
-# partition output to a top gate, can break the antenna rule unseen. A diode stands beside each partition
-# input and beside each top gate that a partition drives.
+source [file join [file dirname [info script]] antenna_diodes.tcl]
+
 set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-
-proc add_diode {block master net x y name} {
-    set diode [odb::dbInst_create $block $master $name]
-    [$diode findITerm A] connect $net
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-}
-
-set count 0
-foreach partition [$block getInsts] {
-    if {[[$partition getMaster] getName] ne "sic_carrier"} {
-        continue
-    }
-    foreach iterm [$partition getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {[$iterm isInputSignal]} {
-            set box [$iterm getBBox]
-            add_diode $block $diode_master $net [$box xMin] [$box yMin] partition_diode_$count
-            incr count
-            continue
-        }
-        foreach load [$net getITerms] {
-            set inst [$load getInst]
-            if {![$load isInputSignal] || [[$inst getMaster] isBlock]} {
-                continue
-            }
-            lassign [$inst getLocation] x y
-            add_diode $block $diode_master $net $x $y partition_diode_$count
-            incr count
-        }
-    }
-}
-puts "top_partition_antennas.tcl: $count diodes at the partitions' edges"
+set count [protect_gates [$block getInsts] partition_diode]
+puts "top_partition_antennas.tcl: $count diodes at the partitions' edges and the memories' inputs"
 global_connect
 detailed_placement
 check_placement -verbose

@@ -3,6 +3,7 @@
 # corner, which the extracted routing took to -0.04 ns (run T3): its clock-to-output came out 0.2 ns shorter
 # and its hold time 0.3 ns longer with the sharper slews.
 set ::check_script [file join [file dirname [info script]] routed_check.tcl]
+source [file join [file dirname [info script]] antenna_diodes.tcl]
 set_propagated_clock [all_clocks]
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
@@ -121,6 +122,15 @@ proc routed_repair {round} {
     est::set_parasitics_src placement
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+    # new gates on partition nets and macro pins on new nets get their diodes, as before global routing
+    set protect {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]] || [[$inst getMaster] isBlock]} {
+            lappend protect $inst
+        }
+    }
+    puts "top_route_repair.tcl: [protect_gates $protect route_diode_$round] diodes for repaired gates"
     set fixed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]

@@ -32,8 +32,9 @@ proc driven_by_partition {net} {
     return 0
 }
 
-# diodes for the given instances' gates, named prefix_N; returns how many were added
-proc protect_gates {insts prefix} {
+# diodes for the given instances' gates, named prefix_N, leaving out macro pins on the nets of kept_nets (a
+# dict by name), whose diodes were placed before and legalized away from the pin; returns how many were added
+proc protect_gates {insts prefix {kept_nets {}}} {
     set count 0
     foreach inst $insts {
         set master [[$inst getMaster] getName]
@@ -43,6 +44,9 @@ proc protect_gates {insts prefix} {
                 continue
             }
             if {$master eq "sic_carrier" || [string match RM_IHPSG13_1P_* $master]} {
+                if {[dict exists $kept_nets [$net getName]]} {
+                    continue
+                }
                 set box [$iterm getBBox]
                 set x [$box xMin]
                 set y [$box yMin]

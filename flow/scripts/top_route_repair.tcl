@@ -130,7 +130,7 @@ proc routed_repair {round} {
             lappend protect $inst
         }
     }
-    puts "top_route_repair.tcl: [protect_gates $protect route_diode_$round] diodes for repaired gates"
+    puts "top_route_repair.tcl: [protect_gates $protect route_diode_$round $pins] diodes for repaired gates"
     set fixed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]

@@ -882,7 +882,7 @@ module crdsa_sic_tb;
 
   // plays samples first to 8191 of a case frame and returns the frame's record if it is to complete
   task automatic play_frame(input int c, input int index, input int number, input int first, input bit with_sof,
-                            input bit completes, output int r);
+                            input bit completes, output int r, input int sof_period = FRAME_SAMPLES);
     r = -1;
     if (completes) begin
       r = new_record(c, index, number);
@@ -915,7 +915,7 @@ module crdsa_sic_tb;
       end
       smp_valid[c] = 1'b1;
       smp_data[c] = samples[((c * frames_per_carrier) + index) * FRAME_SAMPLES + case_sample(r, n)];
-      smp_sof[c] = with_sof && n == 0;
+      smp_sof[c] = with_sof && n % sof_period == 0;
       smp_frame[c] = number[3:0];
       do @(posedge clk); while (!smp_ready[c]);
       #1;
@@ -2418,6 +2418,8 @@ module crdsa_sic_tb;
     abandoned_by_disable();
     held_while_disabled();
     disabled_samples();
+    frame_restarts(1);
+    frame_restarts(16);
   endtask
 
   // a core reset, CTRL at all carriers, and one completed frame on every carrier
@@ -2633,6 +2635,71 @@ module crdsa_sic_tb;
     expect_counter(3, DISPATCHED, 0);
     expect_counter(3, JOB_DONE, 0);
     if (slots_sent[3] != 0) fail($sformatf("carrier 3 sent %0d slots", slots_sent[3]));
+    check_end_counters();
+  endtask
+
+  // carrier 0 restarts its frame every sof_period samples while bursts for carriers 1 and 0 arrive
+  task automatic frame_restarts(input int sof_period);
+    int records [2];
+    int bursts [2];
+    int replicas [2];
+    int ended;
+    int bound;
+    string restarts;
+    logic [31:0] data;
+
+    restarts = sof_period == 1 ? "a sof on every sample" : $sformatf("a sof every %0d samples", sof_period);
+    fresh_frames();
+    source_position[0] = 0;
+    fork
+      begin
+        int r;
+        play_frame(0, 1, take_number(0), 0, 1, 0, r, sof_period);
+      end
+    join_none
+    while (source_position[0] < 200) wait_cycles(1);
+
+    // a burst for carrier 1's engine frame, then one for carrier 0's, back to back
+    for (int c = 0; c < 2; c++) begin
+      records[c] = engine_record[c];
+      bursts[c] = frame_bursts[c][record_index[records[c]]][0];
+      replicas[c] = int'(burst_words[bursts[c] * BURST_WORDS][7:6]);
+    end
+    send_record_burst(bursts[1], records[1]);
+    ended = cycle;
+    record_bursts_sent[records[1]]++;
+    dispatch_expected[1]++;
+    send_record_burst(bursts[0], records[0]);
+    record_bursts_sent[records[0]]++;
+    dispatch_expected[0]++;
+    if (!source_busy[0]) fail("carrier 0's samples ended before its burst did, so the run does not test them");
+
+    // carrier 1's job is done within its bound
+    bound = replicas[1] * CANCEL_LIMIT + DISPATCH_ALLOWANCE;
+    data = '0;
+    while (data[15:0] == 16'd0 && cycle - ended <= bound) read_register(counter_address(1, JOB_DONE), data);
+    if (data[15:0] == 16'd0) begin
+      fail($sformatf("JOB_DONE[1] still 0 %0d cycles after its burst of %0d replicas ended, with %s of carrier 0",
+                     cycle - ended, replicas[1], restarts));
+    end else begin
+      $display("FIGURE restart_every_%0d_job_done_cycles %0d", sof_period, cycle - ended);
+    end
+    if (!source_busy[0]) fail("carrier 0's samples ended before carrier 1's job was done");
+
+    // carrier 0's burst goes once the restarts stop
+    stop_source(0);
+    ended = cycle;
+    while ((slots_sent[0] < replicas[0] || slots_sent[1] < replicas[1]) && cycle - ended < 5000) wait_cycles(1);
+    for (int c = 0; c < 2; c++)
+      if (slots_sent[c] < replicas[c])
+        fail($sformatf("carrier %0d sent %0d of the %0d slots of its burst", c, slots_sent[c], replicas[c]));
+    wait_cycles(200);
+    expect_register(REG_STATUS, 32'h0003_C000, 32'h0, $sformatf("STATUS queue entries after %s of carrier 0", restarts));
+    for (int c = 0; c < 2; c++) begin
+      expect_counter(c, DISPATCHED, 1);
+      expect_counter(c, JOB_DONE, 1);
+      expect_counter(c, DROP_STALE, 0);
+    end
     check_end_counters();
   endtask
 

@@ -764,3 +764,41 @@ the stage did not produce the figure.
      - 0
      - -
      - :doc:`t21_top_abandon_repair`
+   * - T23
+     - f48c169 to 3dd217d
+     - crdsa_sic
+     - the top laid out again for the frame-restart repair, with diodes at
+       the top memories' inputs and at gates that the routed repair adds on
+       partition nets; route stage run twice (the first added 200 needless
+       diodes); 0 overflow; stricter antenna reading 0 shapes above 220
+       (worst 213.0)
+     - +0.50 (flow)
+     - 0
+     - +0.042 (route check)
+     - 0
+     - 0
+     - -
+     - :doc:`t23_top_restart_repair`
+   * - R19
+     - 3dd217d
+     - sic_carrier
+     - R16's partition signed off in ``make signoff``: SIGNOFF PASS, 29 checks
+     - +0.096 (sign-off)
+     - 0
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`t23_top_restart_repair`
+   * - T24
+     - 3dd217d
+     - crdsa_sic
+     - T23's layout signed off in ``make signoff``: SIGNOFF OPEN, 29 checks
+       pass, mutants 24 of 30
+     - +0.365 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 0
+     - 0 (main deck; extra rules not run)
+     - 398,729
+     - :doc:`t23_top_restart_repair`

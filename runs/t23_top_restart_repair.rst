@@ -97,8 +97,15 @@ time (its proof had stopped at the CPU limit in T22), and the bench catches
 (mutant 14, the pending flag dropped at entry 13 instead of 15) is no
 longer equivalent: a lookup now reads the pending flag of its own carrier
 and row while a clear runs, so a case with a frame start numbered like the
-engine frame modulo 4 and a repeat burst naming slot 15 would show it. The
-bench has no such case yet. The other five are those of T22.
+engine frame modulo 4 and repeat bursts naming slot 15 show it. The lookup
+of the first repeat then starts while entry 14 is cleared and is still
+dispatched, but the resumed clear wipes its entry on slot 15, so a second
+repeat is dispatched instead of dropped. Run ``frame_reuse`` gained that
+case after T24, with the frame start swept from 0 to 20 cycles before the
+first repeat's last word: all 12 bench runs pass on the release's RTL, and
+with the mutant applied by hand the run fails at offsets 0 to 15 (DROP_REPEAT
+5 against 21 at its end). No sign-off has counted it yet. The other five
+survivors are those of T22.
 
 Measurements of the same ``make signoff`` (``build/signoff/measure.log``),
 as far as they had run when this was written:
@@ -146,8 +153,8 @@ Before and after
 Open
 ----
 
-- Mutants at the top, 24 of 30 (``signoff/pending``); the slot-state row
-  clear's end test needs a bench case.
+- Mutants at the top, 24 of 30 (``signoff/pending``); the case for the
+  slot-state row clear's end test awaits the next sign-off run.
 - The top's DRC leaves out the kit's extra rules and density, as before.
 - The stage dates do not see a change to a hook script alone (README, Using
   it).

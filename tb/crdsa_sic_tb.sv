@@ -2983,6 +2983,102 @@ module crdsa_sic_tb;
     reuse_round(index, numbers, fourth_records);
     for (int c = 0; c < 4; c++) reuse_counters(c);
     check_end_counters();
+    restart_before_lookup();
+  endtask
+
+  // a frame start of carrier c with the given number, taken with word `word` of the burst in transfer
+  task automatic start_at_word(input int c, input int number, input int tag, input int word);
+    while (rgn_tag != tag || rgn_sent < word) begin
+      @(posedge clk);
+      #2;
+    end
+    for (int n = 0; n < 4; n++) begin
+      smp_valid[c] = 1'b1;
+      smp_data[c] = samples[c * frames_per_carrier * FRAME_SAMPLES + n];
+      smp_sof[c] = n == 0;
+      smp_frame[c] = 4'(number);
+      do @(posedge clk); while (!smp_ready[c]);
+      #1;
+    end
+    smp_valid[c] = 1'b0;
+    smp_sof[c] = 1'b0;
+  endtask
+
+  // waits for the carrier's jobs to end and for its counters to reach the expected lookups
+  task automatic expect_lookups(input int c, input int limit, input string when);
+    logic [31:0] dispatched;
+    logic [31:0] done;
+    logic [31:0] repeats;
+    int start;
+    start = cycle;
+    do begin
+      read_register(counter_address(c, DISPATCHED), dispatched);
+      read_register(counter_address(c, JOB_DONE), done);
+      read_register(counter_address(c, DROP_REPEAT), repeats);
+    end while ((dispatched[15:0] != dispatch_expected[c] || done[15:0] != dispatch_expected[c]
+                || repeats[15:0] != repeats_sent[c]) && cycle - start < limit);
+    if (dispatched[15:0] == dispatch_expected[c] && done[15:0] == dispatch_expected[c]
+        && repeats[15:0] == repeats_sent[c]) return;
+    fail($sformatf("carrier %0d %s: DISPATCHED %0d, JOB_DONE %0d and DROP_REPEAT %0d, expected %0d, %0d and %0d", c,
+                   when, dispatched[15:0], done[15:0], repeats[15:0], dispatch_expected[c], dispatch_expected[c],
+                   repeats_sent[c]));
+
+    // later offsets are judged from the counts as they stand
+    while (done[15:0] != dispatched[15:0] && cycle - start < 2 * limit) begin
+      read_register(counter_address(c, DISPATCHED), dispatched);
+      read_register(counter_address(c, JOB_DONE), done);
+    end
+    read_register(counter_address(c, DROP_REPEAT), repeats);
+    dispatch_expected[c] = int'(dispatched[15:0]);
+    repeats_sent[c] = int'(repeats[15:0]);
+  endtask
+
+  // A frame start whose number equals the engine's frame modulo 4 clears the engine frame's row. A repeat of a
+  // dispatched burst is sent with such a start taken 0 to 20 cycles before its last word, so its lookup comes
+  // after the start and must see the whole row cleared: the repeat is dispatched, and a second repeat sent after
+  // its job is dropped. Slot 15 is named because the clear reaches it last.
+  localparam int RESTART_OFFSETS = 21;
+  localparam int LOOKUP_LIMIT = 2000;
+
+  task automatic restart_before_lookup();
+    int c;
+    int number;
+    int r;
+    logic [31:0] header;
+
+    c = 1;
+    number = 14;
+    play_frame(c, 0, number, 0, 1, 1, r);
+
+    // the repeats cancel the same replicas again, so the streams of this frame are counted but not compared
+    record_index[r] = -1;
+    header = header_word(c, number, 2, 6, 15, 0);
+    send_crafted(header, BURST_WORDS, BURST_WORDS - 1, 9000);
+    dispatch_expected[c]++;
+    expect_lookups(c, LOOKUP_LIMIT, "after the first burst on slots 6 and 15");
+
+    for (int offset = 0; offset < RESTART_OFFSETS; offset++) begin
+      fork
+        send_crafted(header, BURST_WORDS, BURST_WORDS - 1, 9100 + offset);
+        start_at_word(c, (number + 4) % 16, 9100 + offset, BURST_WORDS - 1 - offset);
+      join
+      dispatch_expected[c]++;
+      expect_lookups(c, LOOKUP_LIMIT, $sformatf("after a repeat with frame %0d started %0d cycles before its end",
+                                                (number + 4) % 16, offset));
+      send_crafted(header, BURST_WORDS, BURST_WORDS - 1, 9200 + offset);
+      repeats_sent[c]++;
+      expect_lookups(c, LOOKUP_LIMIT,
+                     $sformatf("after a second repeat, the first with a frame start %0d cycles before its end", offset));
+    end
+
+    wait_cycles(1000);
+    expect_register(REG_STATUS, 32'h0003_C000, 32'h0, "STATUS queue entries after the repeats around frame starts");
+    expect_counter(c, DISPATCHED, dispatch_expected[c]);
+    expect_counter(c, JOB_DONE, dispatch_expected[c]);
+    expect_counter(c, DROP_REPEAT, RESTART_OFFSETS);
+    expect_counter(c, DROP_STALE, 0);
+    expect_counter(c, JOB_DROP, 0);
+    check_end_counters();
   endtask
 
   task automatic reuse_counters(input int c);

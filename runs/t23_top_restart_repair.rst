@@ -108,7 +108,7 @@ with the mutant applied by hand the run fails at offsets 0 to 15 (DROP_REPEAT
 survivors are those of T22.
 
 Measurements of the same ``make signoff`` (``build/signoff/measure.log``),
-as far as they had run when this was written:
+up to 22:06 UTC:
 
 - scan shift: 16 chains of 1,190 to 1,192 flops all shift; the partition's
   4 chains of 1,012 and 1,013 shift.
@@ -119,8 +119,13 @@ as far as they had run when this was written:
 - stricter antenna reading, as on T23's GDS: 0 shapes above 220, worst
   213.0.
 - view check: 0 failures at both levels.
-- pattern replay, stuck-at patterns, stage times and the whole block's
-  scan-shift power: still running.
+- pattern replay: 58,254, 67,526 and 69 bits compared, 0 mismatches.
+- stuck-at set: 887 patterns, test coverage 97.74% (top 94.98%, partitions
+  98.14%), the whole set replays without mismatch, and the grader agrees
+  with the replay on 240 sampled faults.
+- the whole block's scan-shift power, the run's last step, was still
+  running when this record was written, so the run's exit status is not
+  recorded here.
 
 Before and after
 ----------------
